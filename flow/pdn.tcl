@@ -72,6 +72,16 @@ set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
 }
+# The macro grids' Metal5 straps run on past the macro's halo to the far edge of the TopMetal1 strap that
+# they join, so a core strap keeps its clearance from those shapes as well as from the macro.
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $metal5} { lappend macro_boxes $box }
+        }
+    }
+}
+set core_straps {}
 
 foreach net_name {VDD VSS} first_row {1 4} {
     set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
@@ -86,11 +96,14 @@ foreach net_name {VDD VSS} first_row {1 4} {
         foreach span [concat [lsort -integer -index 0 $blocked] [list [list [$core xMax] [$core xMax]]]] {
             if {[lindex $span 0] > $start} {
                 odb::dbSBox_create $wire $metal5 $start [expr {$y - $half_strap}] [lindex $span 0] [expr {$y + $half_strap}] STRIPE
+                lappend core_straps [list $net_name $start [lindex $span 0] $y 0]
             }
             set start [expr {max($start, [lindex $span 1])}]
         }
     }
 }
+
+set plain_straps [lsort -unique [lmap strap $core_straps { list [lindex $strap 0] [lindex $strap 3] }]]
 
 # SUPPLY TAPS
 # Supply enters only at five taps per rail, VDD beside VSS: on the north edge at 1/6, 1/2 and 5/6 of the width,
@@ -244,11 +257,130 @@ foreach net_name {VDD VSS} other_name {VSS VDD} {
         foreach cut [concat [lsort -integer -index 0 $cuts] [list [list $x_high $x_high]]] {
             if {[lindex $cut 0] > $start} {
                 odb::dbSBox_create $wire $metal5 $start $y_low [lindex $cut 0] $y_high STRIPE
+                # Only a widened core strap gets arrays here; a widened macro strap has its grid's own.
+                if {[lsearch -exact $plain_straps [list $net_name [expr {($y_low + $y_high) / 2}]]] >= 0} {
+                    lappend core_straps [list $net_name $start [lindex $cut 0] [expr {($y_low + $y_high) / 2}] 1]
+                }
             }
             set start [expr {max($start, [lindex $cut 1])}]
         }
     }
 }
+
+# TOPVIA1 ARRAYS
+# Each core Metal5 strap joins every TopMetal1 strap of its net that it crosses through a full array of 4 x 16
+# TopVia1 cuts, the macro grids' own via, in place of the four cuts of the rail stack beneath. A widened strap
+# gets two arrays side by side. This takes no track below Metal5, and it carries the taps' current, which the
+# four-cut stacks alone did not carry within 35% of their limit.
+set array_via [$block findVia via5_6_14000_4000_4_16_840_840]
+if {$array_via eq "NULL"} { error "the macro grids left no 14 x 4 um TopVia1 array to reuse" }
+set array_half_x [expr {round(7.0 * $dbu)}]
+set array_half_y [expr {round(2.0 * $dbu)}]
+set top_straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $top_metal && [$box getDX] < [$box getDY]} {
+                dict lappend top_straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set arrays {}
+foreach net_name {VDD VSS} {
+    foreach top [dict get $top_straps $net_name] {
+        lassign $top top_x_low top_y_low top_x_high top_y_high
+        set x [expr {($top_x_low + $top_x_high) / 2}]
+        # Crossings by strap centre: a widened strap covers its plain strap there.
+        set crossings [dict create]
+        foreach strap $core_straps {
+            lassign $strap strap_net x_low x_high y wide
+            if {$strap_net ne $net_name || $x_low > $x - $array_half_x || $x_high < $x + $array_half_x} continue
+            if {$y - $array_half_y < $top_y_low || $y + $array_half_y > $top_y_high} continue
+            if {![dict exists $crossings $y] || $wide} { dict set crossings $y $wide }
+        }
+        dict for {y wide} $crossings {
+            set centres [expr {$wide ? [list [expr {$y - $array_half_y}] [expr {$y + $array_half_y}]] : [list $y]}]
+            foreach centre $centres {
+                lappend arrays [list $net_name [expr {$x - $array_half_x}] [expr {$centre - $array_half_y}] [expr {$x + $array_half_x}] [expr {$centre + $array_half_y}]]
+            }
+        }
+    }
+}
+foreach net_name {VDD VSS} {
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    foreach array $arrays {
+        lassign $array array_net x_low y_low x_high y_high
+        if {$array_net ne $net_name} continue
+        odb::dbSBox_create $wire $array_via [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}] STRIPE
+    }
+}
+
+# A rail stack's TopVia1 cuts that come closer than the cut spacing to another TopVia1 array of its net,
+# either one of these or a macro grid's where it runs past the macro's edge, are removed, and a Metal5 patch
+# the size of the removed via's Metal5 keeps the stack joined to the strap. Cut rows and columns are read from
+# the via's name (via5_6_W_H_ROWS_COLUMNS_XPITCH_YPITCH), with cuts of 0.42 um.
+proc cut_region {box} {
+    set fields [split [[$box getBlockVia] getName] _]
+    lassign [lrange $fields 4 7] rows columns x_pitch y_pitch
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set half_x [expr {(($columns - 1) * $x_pitch + 420) / 2}]
+    set half_y [expr {(($rows - 1) * $y_pitch + 420) / 2}]
+    list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]
+}
+if {$dbu != 1000} { error "the via cut arithmetic assumes 1000 database units per micron" }
+set top_via_spacing 420
+set removed_cuts 0
+foreach net_name {VDD VSS} {
+    set large {}
+    set small {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set via_name [[$box getBlockVia] getName]
+            if {[string match "via5_6_*_440_*" $via_name]} {
+                lappend small $box
+            } elseif {[string match "via5_6_*" $via_name]} {
+                lappend large [cut_region $box]
+            }
+        }
+    }
+    # Arrays by 20 um bucket, so that each stack is held only against the arrays near it. An array is listed in
+    # every bucket within 8 um of it, more than half of the widest stack.
+    set bucket 20000
+    set reach_bucket 8000
+    set buckets [dict create]
+    foreach other $large {
+        lassign $other x_low y_low x_high y_high
+        for {set i [expr {($x_low - $reach_bucket) / $bucket}]} {$i <= ($x_high + $reach_bucket) / $bucket} {incr i} {
+            for {set j [expr {($y_low - $reach_bucket) / $bucket}]} {$j <= ($y_high + $reach_bucket) / $bucket} {incr j} {
+                dict lappend buckets "$i,$j" $other
+            }
+        }
+    }
+    set patches {}
+    foreach box $small {
+        set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bucket}],[expr {([$box yMin] + [$box yMax]) / 2 / $bucket}]"
+        if {![dict exists $buckets $key]} continue
+        lassign [cut_region $box] x_low y_low x_high y_high
+        foreach other [dict get $buckets $key] {
+            lassign $other other_x_low other_y_low other_x_high other_y_high
+            if {$other_x_low < $x_high + $top_via_spacing && $other_x_high > $x_low - $top_via_spacing &&
+                    $other_y_low < $y_high + $top_via_spacing && $other_y_high > $y_low - $top_via_spacing} {
+                lappend patches [list [expr {$x_low - 100}] [expr {$y_low - 100}] [expr {$x_high + 100}] [expr {$y_high + 100}]]
+                odb::dbSBox_destroy $box
+                incr removed_cuts
+                break
+            }
+        }
+    }
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    foreach patch $patches {
+        odb::dbSBox_create $wire $metal5 {*}$patch STRIPE
+    }
+}
+puts "FLOW TopVia1 arrays on core Metal5 straps: [llength $arrays]; rail stack TopVia1 removed beside arrays: $removed_cuts"
 
 # SUPPLY CHECKS
 foreach inst [$block getInsts] {
