@@ -65,6 +65,77 @@ proc arrival {iterm} {
     get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
 
+# LEAF SPLIT
+# The tree builder clusters sinks only on the larger clocks. On the small gated clocks (rows, lists, MBIST and
+# pclk) its last level drives up to 8 registers spread over up to 1.2 mm, whose clock slew broke the kit's
+# limit. Every net that drives register clock pins more than 120 um apart (half perimeter) or more than 8 of
+# them is split by halving along the longer side until each part holds 8 pins within 120 um; each part gets a
+# buffer at its centre, and the parts' buffers are grouped by count alone, level by level.
+set split_span [expr {120.0 * $dbu}]
+set split_count 0
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set upper_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc halve {pins span} {
+    set xs [lmap pin $pins { lindex $pin 1 }]
+    set ys [lmap pin $pins { lindex $pin 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= 8 && $width + $height <= $span} { return [list $pins] }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    concat [halve [lrange $sorted 0 [expr {$half - 1}]] $span] [halve [lrange $sorted $half end] $span]
+}
+
+# Above the leaves only the count binds, so that each level at least halves the number of drivers.
+proc split_net {net pins level} {
+    set parts [halve $pins [expr {$level ? 1e12 : $::split_span}]]
+    if {[llength $parts] == 1} {
+        foreach pin $pins { [lindex $pin 0] connect $net }
+        return
+    }
+    set block [ord::get_db_block]
+    set inputs {}
+    foreach part $parts {
+        set x [expr {round([tcl::mathop::+ {*}[lmap pin $part { lindex $pin 1 }]] / double([llength $part]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap pin $part { lindex $pin 2 }]] / double([llength $part]))}]
+        set name "clock_split_$::split_count"
+        incr ::split_count
+        set buffer [odb::dbInst_create $block [expr {$level ? $::upper_master : $::leaf_master}] $name]
+        set part_net [odb::dbNet_create $block "${name}_net"]
+        $part_net setSigType CLOCK
+        [$buffer findITerm X] connect $part_net
+        foreach pin $part { [lindex $pin 0] connect $part_net }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend inputs [list [$buffer findITerm A] $x $y]
+    }
+    split_net $net $inputs [expr {$level + 1}]
+}
+
+set split_nets 0
+foreach port {clk pclk} {
+    foreach net [tree_nets [[$block findBTerm $port] getNet]] {
+        set pins [lmap iterm [clock_pins $net] { list $iterm {*}[pin_centre $iterm] }]
+        if {[llength $pins] < 2} continue
+        set xs [lmap pin $pins { lindex $pin 1 }]
+        set ys [lmap pin $pins { lindex $pin 2 }]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $pins] <= 8 && $span <= $split_span} continue
+        foreach pin $pins { [lindex $pin 0] disconnect }
+        split_net $net $pins 0
+        incr split_nets
+    }
+}
+puts "FLOW leaf split: $split_nets clock nets, $split_count buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCK
 # Each SRAM is clocked about 0.8 ns ahead of the registers that drive its inputs, which covers its input hold
 # at the slow corner and gives its read path the same time. Its clock pins hang on a buffer beside them, fed
