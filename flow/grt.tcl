@@ -43,8 +43,10 @@ global_route -end_incremental -congestion_report_file $build/grt_congestion_repa
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02
+# A hold margin of 30 ps left 13 paths into SRAM data inputs 64 ps short at the fast corner on extracted wires
+# (runs/route-1), so the margin is 80 ps.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.08
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt
 
