@@ -21,6 +21,12 @@ foreach dir [dict get $design inc] { lappend includes -I $dir }
 read_slang --keep-hierarchy --ignore-assertions --top $top {*}$includes {*}[dict get $design files]
 hierarchy -check -top $top
 
+# REGISTER ARRAYS
+# Unpacked register arrays are mapped to flops before memory_dff and opt_mem_widen can merge their words, so
+# that each flop keeps its word name (power_q[k]), as the equivalence check with the RTL reads it.
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 synth -top $top -run :fine
 opt -full
