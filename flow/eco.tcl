@@ -1,0 +1,103 @@
+source flow/setup.tcl
+read_db $build/5_2_route.odb
+design_settings
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_thread_count 8
+
+# TIMING ON EXTRACTED WIRES
+# The repair below reads the same extraction as the final stage and sign-off, not estimates, since the routes
+# round the macro rows are far longer than the placer's Steiner trees. flow/extract.tcl wrote it. Nets that
+# repair changes have no extraction and get wire load models (EST-0027): setting placement estimates first
+# stops repair with EST-0104.
+read_spef $build/5_3_eco_routed.spef
+
+foreach corner {slow fast} {
+    puts [format "FLOW before ECO %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, hold TNS %.3f ns" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+        [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+report_check_types -max_slew -max_capacitance -violators > $build/5_3_eco_electrical_before.rpt
+
+# CELLS BEFORE
+set block [ord::get_db_block]
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# Fill leaves so that new and larger cells find room. Slew and capacitance first, then setup, then hold with a
+# margin that covers the difference between this extraction and sign-off's.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.08
+
+# Cells that repair left as they were are locked while new and resized cells are legalized, so that only
+# those move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || ![dict exists $before_cells $name]} continue
+    if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![dict exists $before_cells $name]} {
+        incr new_cells
+    } elseif {[dict get $before_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        incr changed_cells
+    }
+}
+puts "FLOW ECO: $new_cells new cells, $changed_cells resized or moved"
+global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
+
+# An incremental detailed route over the old wires left the trunk nets' wires in pieces that extraction could
+# not join (runs/eco-1), so every signal wire is removed and the whole block is routed again from the global
+# route's guides.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "FLOW ECO: wires removed from $removed nets"
+
+# ROUTE
+set route_args [list -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas -report_file $build/5_3_eco_antennas.rpt] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_args
+    incr rounds
+}
+set violations [check_antennas -report_file $build/5_3_eco_antennas.rpt]
+puts "FLOW ECO antenna repair rounds: $rounds, nets still in violation: $violations"
+if {![design_is_routed]} {
+    error "the design has unrouted nets after the ECO"
+}
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_design_area
+write_db $build/5_3_eco.odb
