@@ -8,6 +8,12 @@ synth = "build/cta/1_synth.v"
 odb = "build/cta/6_final.odb"
 gds = "build/cta/6_final.gds"
 
+# DECKS
+# A release leaves the kit's extra rule sets out above 10,000 cells, and on this die two of them ran for over an
+# hour each (runs/route-1), so every run leaves them out as the release does.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
