@@ -482,7 +482,9 @@ Power grid
 
 Metal1 rails follow the rows and connect straight up to TopMetal1 straps, which run north to south, 14 um wide at
 a 60 um pitch per rail. Metal5 straps run east to west, 4 um wide at 30.24 um per rail (eight rows), each centred
-on a rail of its own net. Within 120 um of each supply tap the Metal5 straps are 8 um wide. Each SRAM has a Metal5
+on a rail of its own net. Within 120 um of each supply tap the Metal5 straps are 8 um wide. Each Metal5 strap joins
+every TopMetal1 strap of its net that it crosses through an array of 4 x 16 TopVia1 cuts (two arrays on a widened
+strap), and every other rail through a stack of four cuts under each TopMetal1 strap of its net. Each SRAM has a Metal5
 grid of its own, with a VDD strap 9.45 um from its back edge (over the VDDARRAY! band) and straps crossing every
 VDD! and VSS! stripe. Supply enters only at five taps per rail, 14 um square TopMetal1 pins on the north edge at
 1/6, 1/2 and 5/6 of the width and on the south edge at 1/3 and 2/3, with VDD beside VSS. TopMetal2 is left to
@@ -495,7 +497,9 @@ Clocking
 --------
 
 ``clk`` enters on the north edge over the street and ``pclk`` on the west edge. The tree is built at the clock-tree
-stage with a leaf fanout of at most 8. SRAM clock pins are fed from an earlier level of the tree, about 0.8 ns
+stage with a leaf fanout of at most 8. Where the tree builder leaves a net driving register clock pins more than
+120 um apart or more than 8 of them, as on the small gated clocks, the net is split into parts of at most 8 pins
+within 120 um, each with a buffer of its own. SRAM clock pins are fed from an earlier level of the tree, about 0.8 ns
 ahead of the registers, which covers the macros' input hold of 0.8 to 1.05 ns at the slow corner and gives their
 read path the same time. Trunk nets, from the root to the nets that drive the leaf buffers, are routed at double
 width and double spacing. Both clocks run at 25 MHz in scan shift, with eight chains of at most 1,000 flops, the
