@@ -22,6 +22,9 @@ grt-3c   global rt. 53,638  -0.225  -0.493    +0.050     2,043    not run  not r
 grt-3d   global rt. 53,638  -3.444  -88.192   -2.450     0        not run  2,077,336    :doc:`grt-3`
 grid-1b  global rt. 53,638  -0.991  -2.359    +0.050     stopped  not run  not read     :doc:`grid-1`
 route-1  sign-off   53,638  -2.938  -86.09    -0.172     0        85       2,077,723    :doc:`route-1`
+eco-1    ECO        53,638  -1.140  -12.17    +0.031     not read not run  2,081,865    :doc:`eco-1`
+grt-4    global rt. 53,638  -6.935  -872.87   -0.190     0        not run  2,093,967    :doc:`grt-4`
+route-2  sign-off   53,093  -0.742  -27.17    -0.075     0        0        2,053,822    :doc:`route-2`
 ======== ========== ======= ======= ========= ========== ======== ======== ============ ===================
 
 Cells are synthesized cells before scan and repair. Area is the placed area of cells and macros, against a core of
@@ -30,7 +33,9 @@ grt-3c the timing is that after the clock tree, and the overflow that of a short
 congestion iterations, which was enough to reject each. grt-3d gives the full global route, with timing on
 global-route parasitics after repair. grid-1b repeated grt-3d with a changed grid and stopped in the
 incremental route after repair. route-1 gives the sign-off run's figures: setup at slow in ``func``, and
-the worst hold or removal slack at fast. Its DRC figure is the count of rules that the kit's deck reports.
+the worst hold or removal slack at fast. Its DRC figure is the count of markers of the kit's main rules.
+eco-1 gives the flow's own extraction after the ECO on a copy of route-1, and grt-4 the figures after a second
+full global route, which was rejected. route-2 gives its sign-off run's figures, as route-1 does.
 
 .. toctree::
    :hidden:
@@ -43,3 +48,6 @@ the worst hold or removal slack at fast. Its DRC figure is the count of rules th
    grt-3
    grid-1
    route-1
+   eco-1
+   grt-4
+   route-2

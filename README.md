@@ -9,16 +9,16 @@ and critical alerts for targets about to cross the vehicle's path. It is one fla
 
 ![Routed block](doc/images/cta_routed.png)
 
-The picture shows run route-1: the six macro rows (blue) in two columns, with the 200 um street between them
+The picture shows run route-2: the six macro rows (blue) in two columns, with the 200 um street between them
 and a 100 um gap at the east edge, the west region beside the DSP edge, and the signal and supply wiring on
 Metal2 to Metal5. The congestion map of its global route is `doc/images/cta_congestion_grt.png`.
 
 ## Targets and results
 
-The design is **not signed off**. This is the first full pass: the block is routed to GDS and the whole
-sign-off has run once in both modes at every corner, with the misses below. The flow and RTL are those of
-commit 578b61e, and the figures come from its run route-1 on this machine (runs/route-1). Two of the DRC deck's
-six extra rule sets had not finished when that run was stopped.
+The design is **not signed off**. The block is routed to GDS and the whole sign-off has run in both modes at
+every corner. Setup, hold, electrical limits and clock slew are still missed, with the figures below. The flow
+and RTL are those of commit acdb182, and the figures come from its run route-2 on this machine
+(runs/route-2), with the kit's extra DRC rule sets left out as a release leaves them out.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,20 +27,22 @@ six extra rule sets had not finished when that run was stopped.
 | Ingress stall cycles (workload) | 0 | 0 | `bench_ingress_stall_cycles` |
 | Line and branch coverage | 90% each | 99.0% and 95.4% | sign-off `coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | passes; 30 of 30 and 16 of 20 in the draw of doc/verification.rst | sign-off `mutants`, in CI |
-| Size | 31,000 instances planned, 62,000 limit | 53,638 cells after synthesis (`MULTS` = 1) | runs/place-3 |
-| Global route | no overflow | no overflow | runs/grt-3 (grt-3d) |
-| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -2.938 ns (118 endpoints), recovery -1.622 ns, hold -0.064 ns, removal -0.172 ns, pulse width -1.109 ns (pending) | sign-off `slack`, runs/route-1 |
-| Slew, capacitance, fanout | within limits | 76 pins over slew, 51 over capacitance at slow (pending) | sign-off `electrical` |
-| Clock slew at typical | at most 150 ps | 2,529 ps on 27 MBIST flops (pending) | sign-off `clocks` |
-| Equivalence | proved | final netlist against synthesis proved; RTL against netlist: 128 registers unproved (pending) | sign-off `equiv`, `rtl` |
+| Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size`, runs/route-2 |
+| Global route | no overflow | no overflow | runs/route-2 |
+| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -0.742 ns (110 endpoints, TNS -27.17 ns), hold -0.075 ns (3 scan-in paths); recovery, removal and pulse width met (pending) | sign-off `slack`, runs/route-2 |
+| Slew, capacitance, fanout | within limits | 65 pins over slew and 68 over capacitance at slow, fanout 16 at the pclk root (pending) | sign-off `electrical` |
+| Clock slew at typical | at most 150 ps | 230 ps at 3 register clock pins (pending) | sign-off `clocks` |
+| Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
 | March BIST on the final netlist | pass | pass, 24 of 24 gate-level runs | sign-off `gatesim` |
-| Static IR drop at peak (workload, 70.2 mW at typical) | 1.6% | VDD 0.59%, VSS 0.63% | sign-off `ir` |
-| Electromigration of every grid segment and via | 35% of the LEF DC limit | 2 TopVia1 stacks at the north tap at 1/6 over, ratio 1.017 and 1.041; all else under (pending) | `make grid-em`, runs/route-1-grid.txt |
-| Static IR drop at 1.25 times peak | 2% | VDD 0.740%, VSS 0.792% | `make grid-em` |
-| Routing, antennas | clean | clean (0 router markers, 0 antenna nets) | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | DRC 85 markers in the grid (TV1.a 24, TV1.b 60, M5.b 1), two extra rule sets unfinished after 45 minutes (pending); LVS clean | sign-off `drc`, `lvs`, runs/route-1 |
-| Clock trunk rule | double width and spacing | 634 of 684 trunk nets (pending) | `make trunk-rule` |
-| SRAM clock lead | about 0.8 ns | 0.61 to 0.78 ns, but 0.38 and 0.05 ns at the row SRAMs (pending) | `make clock-util` |
+| Static IR drop at peak (workload, 69.86 mW at typical) | 1.6% | VDD 0.471%, VSS 0.526% | sign-off `ir`, `make grid-em` |
+| Electromigration of every grid segment and via | 35% of the LEF DC limit | all under, worst at 0.679 of the bar (a Metal1 rail) | `make grid-em`, runs/route-2-grid.txt |
+| Static IR drop at 1.25 times peak | 2% | VDD 0.588%, VSS 0.658% | `make grid-em` |
+| Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | clean (main rules; extra rule sets not run) | sign-off `drc`, `lvs` |
+| Clock trunk rule | double width and spacing | 396 of 713 trunk nets (pending) | `make trunk-rule` |
+| SRAM clock lead | about 0.8 ns | 0.71 to 0.84 ns at six SRAMs, 0.11 to 0.60 ns at the other six (pending) | `make clock-util` |
+| Utilization after routing | 53% | 52.49% | `make clock-util` |
+| Clock skew, register arrival spread at slow | no limit given | clk 0.940 ns, pclk 0.028 ns | `make clock-util` |
 | Scan: 8 chains of at most 1,000 flops, pclk alone | met | 8 chains, pclk alone, 7 chains of 1,130 or 1,131 (pending) | `make check-scan` |
 | Scan shift through every chain | pass | pass on the final netlist | `make scan-shift` |
 | West pin order, floorplan, keep-outs | as doc/integration.rst | pass | `make check-floorplan`, in CI |
@@ -63,10 +65,11 @@ Per-unit counts after synthesis at `MULTS` = 1:
 
 ## Status
 
-The RTL is frozen at the commit that these figures come from. From here on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The outline that 53% utilization gave at floorplan is
-a core of 2,797.44 x 1,398.60 um (3,912,500 um2) and a die of 2,817.60 x 1,421.28 um, which is 4,004,599 um2
-of die area, the figure for `die_area_um2`.
+The RTL is frozen at commit 578b61e, and it has not changed since. From there on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The outline that 53% utilization gave at
+floorplan is a core of 2,797.44 x 1,398.60 um (3,912,500 um2) and a die of 2,817.60 x 1,421.28 um, which is
+4,004,599 um2 of die area, the figure for `die_area_um2`. Synthesis changed after the freeze (register arrays
+keep their RTL names), and route-2 kept the same outline.
 
 Closed:
 - Specification, interface, integration notes and design review table (`doc/`).
@@ -74,19 +77,22 @@ Closed:
   above their bars, coverage and mutants in CI.
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), with the hand-off views (`make views`).
-- A full sign-off run in both modes at every corner (runs/route-1, `runs/signoff.csv`). Gate-level BIST,
-  LVS, routing, antennas, static IR drop, power, equivalence to synthesis, crossings and constraints pass.
-- The project's own checks, each with a case that must fail: scan shift, grid electromigration and IR at 1.25
-  times peak, trunk rule, clock lead, skew and utilization, pin order and floorplan, four-state reset.
+- Full sign-off runs in both modes at every corner (runs/route-1, runs/route-2, `runs/signoff.csv` from
+  route-2). Gate-level BIST, equivalence to synthesis and to the RTL, DRC, LVS, routing, antennas, static IR
+  drop, power, crossings and constraints pass.
+- Grid electromigration and IR at 1.25 times peak, utilization, scan shift, pin order and floorplan, four-state
+  reset, each with a case that must fail.
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
 Open, each in `signoff/pending` with its figure:
-- Setup in the filter (-2.938 ns), recovery, removal, pulse width and clock slew at the MBIST flops, a few hold
-  paths into `u_bank4`, and slew and capacitance on long filter nets (runs/route-1).
-- 128 registers not proved against the RTL, because 490 RTL registers have no partner by name.
-- Trunk rule on 50 of 684 trunk nets, the clock lead of the two row SRAMs, utilization 53.10% against 53%.
-- Scan chains hold up to 1,131 flops against 1,000.
-- The grid fix of runs/grid-1 (rail stacks kept under widened straps) did not yet route.
+- Setup in the filter (-0.742 ns), three scan-in hold paths (-0.075 ns), slew, capacitance and the pclk root's
+  fanout, and clock slew at three register clock pins (runs/route-2). The ECO stage (`make eco`) took route-1
+  from -2.621 to -1.140 ns on the flow's extraction (runs/eco-1); the final stage does not read it yet.
+- Trunk rule on 317 of 713 trunk nets, and the clock lead of six SRAMs.
+- Scan chains hold up to 1,131 flops against 1,000: 7,912 clk flops do not fit seven chains of 1,000 while the
+  pclk flops keep the eighth, so this needs more scan ports or chains that mix clocks.
+- The kit's extra DRC rule sets have not run on route-2. On route-1's GDS five of the six sets found no marker,
+  and the sixth had not finished after three hours.
 - Four control mutants survive (three in this run's draw). They are listed in `doc/verification.rst`.
 
 ## Tools
@@ -111,6 +117,7 @@ placed database, and the floorplan check with its fault case. It takes about 9 m
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's hand-worked checks |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `final`, `gds`, `views` | flow stages, each saved under `build/cta/` and redone when the content of its inputs changes |
+| `make eco` | repair on the extracted routed block and route it again (`5_3_eco.odb`), not yet read by `final` |
 | `make check-floorplan`, `check-scan` | hold the placed block to the floorplan and scan targets |
 | `make scan-shift`, `grid-em`, `trunk-rule`, `clock-util`, `reset-sim` | the own checks, each with a `-fault` target that must see it fail (`reset-sim` aside) |
 | `make own-checks` | every own check and its fault case |
