@@ -76,7 +76,9 @@ The bench runs are described in :doc:`verification`.
      - SRAM clock pins fed from an earlier tree level, about 0.8 ns ahead of the registers. Bit masks tied
        high.
      - Run cts-1 (``runs/cts-1``): SRAM clocks 0.55 to 0.83 ns ahead, hold met at slow and fast with 123 hold
-       cells at SRAM inputs.
+       cells at SRAM inputs. Run route-2 (``runs/route-2``): six SRAMs 0.71 to 0.84 ns ahead, the two row and two
+       list SRAMs and banks 1 and 5 0.11 to 0.60 ns ahead (open). One SRAM input, of ``u_list0``, misses hold by
+       37 ps at the fast corner at sign-off (open).
    * - 10
      - The VDDARRAY! band of bank4 and bank5 fell between two Metal5 VDD straps, leaving their arrays
        unsupplied.

@@ -61,9 +61,9 @@ Power at typical                 70.2 mW             69.86 mW
 ================================ =================== ===================
 
 The worst setup path runs from ``corrected_tag_q`` of the filter's first lane to ``covariance_q``, where a
-drive-1 placement buffer carries 292 fF and takes 1.47 ns. The three hold misses are scan inputs straight into
-the first flop of a chain (``scan_in[3]`` into ``u_bank4.dout_q[62]``), at the fast and typical corners in both
-modes. The worst slew is on the ``test_mode`` net at the row clock gate. The fanout of 16 at ``clkbuf_0_pclk``
+drive-1 placement buffer carries 292 fF and takes 1.47 ns. Two of the three hold misses are scan inputs straight into
+the first flop of a chain (``scan_in[3]`` into ``u_bank4.dout_q[62]``, -75 ps at fast), and the third is a data
+input of ``u_list0`` (-37 ps), whose clock leads by only 0.53 ns. The worst slew is on the ``test_mode`` net at the row clock gate. The fanout of 16 at ``clkbuf_0_pclk``
 is the tree builder's own root, which drives 16 buffers of its fourth level. The paths are in
 ``runs/route-2-paths.txt``.
 

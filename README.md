@@ -29,7 +29,7 @@ and RTL are those of commit acdb182, and the figures come from its run route-2 o
 | Mutants caught | 26 of 30, 14 of 20 in control | passes; 30 of 30 and 16 of 20 in the draw of doc/verification.rst | sign-off `mutants`, in CI |
 | Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size`, runs/route-2 |
 | Global route | no overflow | no overflow | runs/route-2 |
-| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -0.742 ns (110 endpoints, TNS -27.17 ns), hold -0.075 ns (3 scan-in paths); recovery, removal and pulse width met (pending) | sign-off `slack`, runs/route-2 |
+| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -0.742 ns (110 endpoints, TNS -27.17 ns), hold -0.075 ns (2 scan-in paths and 1 SRAM input); recovery, removal and pulse width met (pending) | sign-off `slack`, runs/route-2 |
 | Slew, capacitance, fanout | within limits | 65 pins over slew and 68 over capacitance at slow, fanout 16 at the pclk root (pending) | sign-off `electrical` |
 | Clock slew at typical | at most 150 ps | 230 ps at 3 register clock pins (pending) | sign-off `clocks` |
 | Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
@@ -85,7 +85,7 @@ Closed:
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
 Open, each in `signoff/pending` with its figure:
-- Setup in the filter (-0.742 ns), three scan-in hold paths (-0.075 ns), slew, capacitance and the pclk root's
+- Setup in the filter (-0.742 ns), three hold paths (-0.075 ns), slew, capacitance and the pclk root's
   fanout, and clock slew at three register clock pins (runs/route-2). The ECO stage (`make eco`) took route-1
   from -2.621 to -1.140 ns on the flow's extraction (runs/eco-1); the final stage does not read it yet.
 - Trunk rule on 317 of 713 trunk nets, and the clock lead of six SRAMs.
