@@ -87,7 +87,7 @@ Closed:
 Open, each in `signoff/pending` with its figure:
 - Setup in the filter (-0.742 ns), three hold paths (-0.075 ns), slew, capacitance and the pclk root's
   fanout, and clock slew at three register clock pins (runs/route-2). The ECO stage (`make eco`) took route-1
-  from -2.621 to -1.140 ns on the flow's extraction (runs/eco-1); the final stage does not read it yet.
+  from -2.621 to -1.140 ns on the flow's extraction (runs/eco-1); route-2 was built before the final stage read it.
 - Trunk rule on 317 of 713 trunk nets, and the clock lead of six SRAMs.
 - Scan chains hold up to 1,131 flops against 1,000: 7,912 clk flops do not fit seven chains of 1,000 while the
   pclk flops keep the eighth, so this needs more scan ports or chains that mix clocks.
@@ -116,8 +116,8 @@ placed database, and the floorplan check with its fault case. It takes about 9 m
 | `make signoff` | rebuild the block to GDS and the views, run the whole sign-off and every own check (hours); `RECORD=--record` renews `runs/signoff.csv` |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's hand-worked checks |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `final`, `gds`, `views` | flow stages, each saved under `build/cta/` and redone when the content of its inputs changes |
-| `make eco` | repair on the extracted routed block and route it again (`5_3_eco.odb`), not yet read by `final` |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | flow stages, each saved under `build/cta/` and redone when the content of its inputs changes |
+| `make eco` | repair on the extracted routed block and route it again (`5_3_eco.odb`), which `final` reads |
 | `make check-floorplan`, `check-scan` | hold the placed block to the floorplan and scan targets |
 | `make scan-shift`, `grid-em`, `trunk-rule`, `clock-util`, `reset-sim` | the own checks, each with a `-fault` target that must see it fail (`reset-sim` aside) |
 | `make own-checks` | every own check and its fault case |
