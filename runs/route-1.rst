@@ -83,3 +83,22 @@ with default-width Metal2 segments, and ``clock-util`` on the lead of ``u_row0``
 
 Next steps are a leaf split of the MBIST clock, buffering of the long filter nets with a tighter wire length,
 and an ECO for the remaining hold paths.
+
+Full run with the extra rules
+-----------------------------
+
+A second ``signoff run signoff/cta.toml --record`` of the same database, on six cores, ran every check to the
+end. DRC took 12,504 s, and the six sets of the kit's extra rules found no marker. The main rules gave 73 markers
+in the same places, where the stopped run's report had counted 85:
+
+.. code-block:: none
+
+    OPEN  drc          3 of 6 items passed, 12504 s
+            fail rule/M5.b: 1 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.' at (1729.98, 980.73) in cta
+            fail rule/TV1.a: 12 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 µm' at (1730.89, 680.43) in cta
+            fail rule/TV1.b: 60 of '5.21. TV1.b : Min. TopVia1 space: 0.42 µm' at (1732.99, 529.04) in cta
+    SIGNOFF OPEN cta (not signed off): 24 passed; open: rtl, drc, slack, clocks, electrical
+
+Since then every run leaves the extra sets out, as a release does above 10,000 cells. ``runs/signoff.csv`` holds
+the figures of a later run.
+

@@ -77,8 +77,8 @@ Closed:
   above their bars, coverage and mutants in CI.
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), with the hand-off views (`make views`).
-- Full sign-off runs in both modes at every corner (runs/route-1, runs/route-2, `runs/signoff.csv` from
-  route-2). Gate-level BIST, equivalence to synthesis and to the RTL, DRC, LVS, routing, antennas, static IR
+- Full sign-off runs in both modes at every corner (runs/route-1 with the kit's extra DRC rules, runs/route-2,
+  `runs/signoff.csv` from route-2). Gate-level BIST, equivalence to synthesis and to the RTL, DRC, LVS, routing, antennas, static IR
   drop, power, crossings and constraints pass.
 - Grid electromigration and IR at 1.25 times peak, utilization, scan shift, pin order and floorplan, four-state
   reset, each with a case that must fail.
@@ -91,8 +91,8 @@ Open, each in `signoff/pending` with its figure:
 - Trunk rule on 317 of 713 trunk nets, and the clock lead of six SRAMs.
 - Scan chains hold up to 1,131 flops against 1,000: 7,912 clk flops do not fit seven chains of 1,000 while the
   pclk flops keep the eighth, so this needs more scan ports or chains that mix clocks.
-- The kit's extra DRC rule sets have not run on route-2. On route-1's GDS five of the six sets found no marker,
-  and the sixth had not finished after three hours.
+- The kit's extra DRC rule sets have not run on route-2. A second full run of route-1 with them took 3.5 hours,
+  and none of the six sets found a marker there.
 - Four control mutants survive (three in this run's draw). They are listed in `doc/verification.rst`.
 
 ## Tools
