@@ -25,6 +25,7 @@ route-1  sign-off   53,638  -2.938  -86.09    -0.172     0        85       2,077
 eco-1    ECO        53,638  -1.140  -12.17    +0.031     not read not run  2,081,865    :doc:`eco-1`
 grt-4    global rt. 53,638  -6.935  -872.87   -0.190     0        not run  2,093,967    :doc:`grt-4`
 route-2  sign-off   53,093  -0.742  -27.17    -0.075     0        0        2,053,822    :doc:`route-2`
+route-3  sign-off   53,093  -0.623  -19.75    +0.064     0        0        2,055,890    :doc:`route-3`
 ======== ========== ======= ======= ========= ========== ======== ======== ============ ===================
 
 Cells are synthesized cells before scan and repair. Area is the placed area of cells and macros, against a core of
@@ -35,7 +36,8 @@ global-route parasitics after repair. grid-1b repeated grt-3d with a changed gri
 incremental route after repair. route-1 gives the sign-off run's figures: setup at slow in ``func``, and
 the worst hold or removal slack at fast. Its DRC figure is the count of markers of the kit's main rules.
 eco-1 gives the flow's own extraction after the ECO on a copy of route-1, and grt-4 the figures after a second
-full global route, which was rejected. route-2 gives its sign-off run's figures, as route-1 does.
+full global route, which was rejected. route-2 and route-3 give their sign-off runs' figures, as route-1 does.
+route-3 meets hold but misses recovery by 0.454 ns at the slow corner.
 
 .. toctree::
    :hidden:
@@ -51,3 +53,4 @@ full global route, which was rejected. route-2 gives its sign-off run's figures,
    eco-1
    grt-4
    route-2
+   route-3

@@ -16,9 +16,10 @@ Metal2 to Metal5. The congestion map of its global route is `doc/images/cta_cong
 ## Targets and results
 
 The design is **not signed off**. The block is routed to GDS and the whole sign-off has run in both modes at
-every corner. Setup, hold, electrical limits and clock slew are still missed, with the figures below. The flow
-and RTL are those of commit acdb182, and the figures come from its run route-2 on this machine
-(runs/route-2), with the kit's extra DRC rule sets left out as a release leaves them out.
+every corner. Setup, recovery, electrical limits and clock slew are still missed, with the figures below. The
+flow and RTL are those of commit 2b8992f, and the figures come from its run route-3 on this machine
+(runs/route-3: route-2 through the ECO stage), with the kit's extra DRC rule sets left out as a release leaves
+them out.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -28,20 +29,20 @@ and RTL are those of commit acdb182, and the figures come from its run route-2 o
 | Line and branch coverage | 90% each | 99.0% and 95.4% | sign-off `coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | passes; 30 of 30 and 16 of 20 in the draw of doc/verification.rst | sign-off `mutants`, in CI |
 | Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size`, runs/route-2 |
-| Global route | no overflow | no overflow | runs/route-2 |
-| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -0.742 ns (110 endpoints, TNS -27.17 ns), hold -0.075 ns (2 scan-in paths and 1 SRAM input); recovery, removal and pulse width met (pending) | sign-off `slack`, runs/route-2 |
-| Slew, capacitance, fanout | within limits | 65 pins over slew and 68 over capacitance at slow, fanout 16 at the pclk root (pending) | sign-off `electrical` |
-| Clock slew at typical | at most 150 ps | 230 ps at 3 register clock pins (pending) | sign-off `clocks` |
+| Global route | no overflow | no overflow | runs/route-2 (route-3 starts from its routed database) |
+| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -0.623 ns (71 endpoints, TNS -19.75 ns), recovery -0.454 ns (8 endpoints); hold, removal and pulse width met (pending) | sign-off `slack`, runs/route-3 |
+| Slew, capacitance, fanout | within limits | 58 pins over slew and 59 over capacitance at slow, fanout 16 at the pclk root (pending) | sign-off `electrical` |
+| Clock slew at typical | at most 150 ps | 232 ps at 3 register clock pins (pending) | sign-off `clocks` |
 | Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
 | March BIST on the final netlist | pass | pass, 24 of 24 gate-level runs | sign-off `gatesim` |
-| Static IR drop at peak (workload, 69.86 mW at typical) | 1.6% | VDD 0.471%, VSS 0.526% | sign-off `ir`, `make grid-em` |
-| Electromigration of every grid segment and via | 35% of the LEF DC limit | all under, worst at 0.679 of the bar (a Metal1 rail) | `make grid-em`, runs/route-2-grid.txt |
-| Static IR drop at 1.25 times peak | 2% | VDD 0.588%, VSS 0.658% | `make grid-em` |
+| Static IR drop at peak (workload, 69.87 mW at typical) | 1.6% | VDD 0.471%, VSS 0.526% | sign-off `ir`, `make grid-em` |
+| Electromigration of every grid segment and via | 35% of the LEF DC limit | all under, worst at 0.680 of the bar (a Metal1 rail) | `make grid-em`, runs/route-3-grid.txt |
+| Static IR drop at 1.25 times peak | 2% | VDD 0.589%, VSS 0.658% | `make grid-em` |
 | Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | clean (main rules; extra rule sets not run) | sign-off `drc`, `lvs` |
-| Clock trunk rule | double width and spacing | 396 of 713 trunk nets (pending) | `make trunk-rule` |
+| Clock trunk rule | double width and spacing | 393 of 713 trunk nets (pending) | `make trunk-rule` |
 | SRAM clock lead | about 0.8 ns | 0.71 to 0.84 ns at six SRAMs, 0.11 to 0.60 ns at the other six (pending) | `make clock-util` |
-| Utilization after routing | 53% | 52.49% | `make clock-util` |
+| Utilization after routing | 53% | 52.55% | `make clock-util` |
 | Clock skew, register arrival spread at slow | no limit given | clk 0.940 ns, pclk 0.028 ns | `make clock-util` |
 | Scan: 8 chains of at most 1,000 flops, pclk alone | met | 8 chains, pclk alone, 7 chains of 1,130 or 1,131 (pending) | `make check-scan` |
 | Scan shift through every chain | pass | pass on the final netlist | `make scan-shift` |
@@ -77,18 +78,19 @@ Closed:
   above their bars, coverage and mutants in CI.
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), with the hand-off views (`make views`).
-- Full sign-off runs in both modes at every corner (runs/route-1 with the kit's extra DRC rules, runs/route-2,
-  `runs/signoff.csv` from route-2). Gate-level BIST, equivalence to synthesis and to the RTL, DRC, LVS, routing, antennas, static IR
-  drop, power, crossings and constraints pass.
+- Full sign-off runs in both modes at every corner (runs/route-1 with the kit's extra DRC rules, runs/route-2
+  and runs/route-3, `runs/signoff.csv` from route-3). Gate-level BIST, equivalence to synthesis and to the RTL,
+  DRC, LVS, routing, antennas, static IR drop, power, crossings and constraints pass, and so does hold.
 - Grid electromigration and IR at 1.25 times peak, utilization, scan shift, pin order and floorplan, four-state
   reset, each with a case that must fail.
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
 Open, each in `signoff/pending` with its figure:
-- Setup in the filter (-0.742 ns), three hold paths (-0.075 ns), slew, capacitance and the pclk root's
-  fanout, and clock slew at three register clock pins (runs/route-2). The ECO stage (`make eco`) took route-1
-  from -2.621 to -1.140 ns on the flow's extraction (runs/eco-1); route-2 was built before the final stage read it.
-- Trunk rule on 317 of 713 trunk nets, and the clock lead of six SRAMs.
+- Setup in the filter (-0.623 ns), recovery at eight reset pins (-0.454 ns), slew, capacitance and the pclk
+  root's fanout, and clock slew at three register clock pins (runs/route-3). The ECO stage's setup repair
+  judges the nets that it changes by wire load models, and in route-3 it left a drive-1 buffer on 260 fF in
+  the worst path.
+- Trunk rule on 320 of 713 trunk nets, and the clock lead of six SRAMs.
 - Scan chains hold up to 1,131 flops against 1,000: 7,912 clk flops do not fit seven chains of 1,000 while the
   pclk flops keep the eighth, so this needs more scan ports or chains that mix clocks.
 - The kit's extra DRC rule sets have not run on route-2. A second full run of route-1 with them took 3.5 hours,
