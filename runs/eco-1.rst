@@ -52,5 +52,4 @@ The unannotated drivers are the same in both, the tie cells' short nets among th
 -0.744 ns for setup before routing. The nets that it changes have no extraction, and they get wire load models
 (EST-0027): calling ``estimate_parasitics -placement`` before reading the SPEF stopped the repair with EST-0104.
 
-The ECO is the flow's ``make eco`` stage. The final stage does not read its database yet, so route-2 was judged
-without it.
+The ECO is the flow's ``make eco`` stage. route-2 was judged without it, and route-3 is route-2 through it.
