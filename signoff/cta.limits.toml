@@ -80,3 +80,7 @@ max = 0
 [[goal]]
 figure = "macro_area_um2"         # all 12 SRAMs at their planned sizes
 min = 782000
+
+[[goal]]
+figure = "die_area_um2"           # the 53% outline at RTL freeze: 2,817.60 x 1,421.28 um
+max = 4004600
