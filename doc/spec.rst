@@ -412,9 +412,12 @@ Test mode
 ---------
 
 ``test_mode`` high bypasses both reset synchronizers (the raw port resets drive the flops) and forces every
-clock gate open. ``scan_en`` selects the scan path of the mux-D flops. The block has eight scan chains of at most
-1,000 flops, stitched by placement, with the ``pclk`` flops on a chain of their own. Both are held low in
-functional use.
+clock gate open. ``scan_en`` selects the scan path of the mux-D flops. Both are held low in functional use.
+
+The flops are stitched by placement into eight scan chains, each from its ``scan_in`` port to the
+``scan_out`` port of the same index. Chain 7 holds the ``pclk`` flops and no others. The ``clk`` flops are shared
+over chains 0 to 6, whose lengths must differ by at most one flop. There is no other limit on a chain's length.
+The 7,912 ``clk`` flops of route-3 give chains of 1,130 or 1,131 flops, which shift in about 45 us at 25 MHz.
 
 Clock gating
 ------------
@@ -502,8 +505,8 @@ stage with a leaf fanout of at most 8. Where the tree builder leaves a net drivi
 within 120 um, each with a buffer of its own. SRAM clock pins are fed from an earlier level of the tree, about 0.8 ns
 ahead of the registers, which covers the macros' input hold of 0.8 to 1.05 ns at the slow corner and gives their
 read path the same time. Trunk nets, from the root to the nets that drive the leaf buffers, are routed at double
-width and double spacing. Both clocks run at 25 MHz in scan shift, with eight chains of at most 1,000 flops, the
-``pclk`` flops on a chain of their own.
+width and double spacing. Both clocks run at 25 MHz in scan shift, through the eight chains described under
+Test mode.
 
 Port budgets in ``shift`` are the specification's choice: every scan pin, and every functional pin while shifting,
 has a quarter of the 40 ns period as input and output delay.

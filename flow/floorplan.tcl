@@ -207,7 +207,7 @@ foreach term [$block getBTerms] {
 # SCAN
 # Every flop becomes its mux-D twin here, before the grid and placement. Until the chains are stitched, each
 # flop's scan enable follows scan_en and its scan input takes its own output, so that shift holds every flop.
-set_dft_config -max_length 1000 -max_chains 8 -clock_mixing no_mix
+set_dft_config -max_chains 8 -clock_mixing no_mix
 scan_replace
 
 set scan_enable [[$block findBTerm scan_en] getNet]

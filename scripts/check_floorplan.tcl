@@ -290,9 +290,9 @@ result [expr {$flops > 0 && [llength $loose] == 0}] "scan enable" "flops whose s
 # Judged only on a stitched database (make check-scan), since the chains are made after global placement.
 if {[info exists ::env(SCAN_CHAINS)]} {
 # Each chain is traced from its scan input port, through buffers, inverters and delay cells, from flop to flop
-# over the scan inputs until it reaches its scan output port. There are 8 chains of at most 1,000 flops, every
-# flop is on one, chain 7 holds exactly the pclk flops, and a synchronizer's first stage (stage1_q) feeds only
-# the next stage of its own synchronizer, so that no chain ends on one.
+# over the scan inputs until it reaches its scan output port. There are 8 chains, every flop is on one, chain 7
+# holds exactly the pclk flops, the clk chains 0 to 6 differ in length by at most one flop, and a synchronizer's
+# first stage (stage1_q) feeds only the next stage of its own synchronizer, so that no chain ends on one.
 proc scan_loads {net} {
     set found {}
     set nets [list [list $net 0]]
@@ -347,7 +347,6 @@ proc clock_flops {port} {
 set chained {}
 set chain_figures {}
 set broken {}
-set long_chains {}
 set synchronizer_faults {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set term [$block findBTerm "scan_in\[$chain\]"]
@@ -371,7 +370,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             set end $object
             break
         }
-        if {[$object getName] in $chained || [llength $members] > 2000} {
+        if {[$object getName] in $chained || [llength $members] > $flops} {
             lappend broken "chain $chain loops at [$object getName]"
             break
         }
@@ -385,7 +384,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     if {$end ne "" && $end ne "scan_out\[$chain\]"} { lappend broken "chain $chain ends at $end" }
     if {$inversions % 2} { lappend broken "chain $chain inverts" }
-    if {[llength $members] > 1000} { lappend long_chains "$chain ([llength $members])" }
     foreach name $members next [concat [lrange $members 1 end] [list $end]] {
         if {[string match "*stage1_q*" $name] && $next ne [string map {stage1_q stage2_q} $name]} {
             lappend synchronizer_faults "$name -> $next"
@@ -396,8 +394,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 result [expr {[llength $broken] == 0 && [llength $chain_figures] == 8}] "scan chains" \
     "[llength $chain_figures] traced, lengths $chain_figures, faults: [lrange $broken 0 3]"
-result [expr {[llength $chain_figures] == 8 && [llength $long_chains] == 0}] "scan chain length" \
-    "at most 1,000 flops a chain, longer: $long_chains"
+set clk_lengths {}
+for {set chain 0} {$chain < 7} {incr chain} {
+    if {[info exists chain_members($chain)]} { lappend clk_lengths [llength $chain_members($chain)] }
+}
+if {[llength $clk_lengths] == 7} {
+    set shortest [tcl::mathfunc::min {*}$clk_lengths]
+    set longest [tcl::mathfunc::max {*}$clk_lengths]
+    result [expr {$shortest > 0 && $longest - $shortest <= 1}] "scan chain balance" \
+        "clk chains 0 to 6 hold $shortest to $longest flops, [expr {$longest - $shortest}] apart (at most 1)"
+} else {
+    result 0 "scan chain balance" "[llength $clk_lengths] of 7 clk chains traced"
+}
 result [expr {[llength $chained] == $flops}] "scan coverage" "[llength $chained] of $flops flops on a chain"
 
 set pclk_flops [lsort [clock_flops pclk]]
