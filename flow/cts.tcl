@@ -2,7 +2,7 @@ source flow/setup.tcl
 read_db $build/3_1_scan.odb
 design_settings
 read_constraints $::env(SDC_FUNC)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,12 +21,15 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the clock pins too, so leaf clusters hold 8 sinks at most. Non-default rules
-# go on after timing repair, which can fail on nets that carry them.
+# The kit's fanout limit of 8 binds the clock pins too, so leaf clusters hold 8 sinks at most. The tree
+# builder's branches are binary, so insertion grows by a buffer for every halving and for every segment
+# between buffers. With buf_8 drivers every 100 um the registers sat 3.9 ns behind the clock port and the gated
+# trees ran up to 19 levels deep. buf_16 drivers every 300 um took that to 3.0 ns (runs/cts-2). Non-default
+# rules go on after timing repair, which can fail on nets that carry them.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+    -distance_between_buffers 300 -apply_ndr none -repair_clock_nets
 
 # The SRAM clock pins are still open, so the constraints are read again only once they are back.
 set_propagated_clock [all_clocks]
@@ -69,70 +72,43 @@ proc arrival {iterm} {
 # The tree builder clusters sinks only on the larger clocks. On the small gated clocks (rows, lists, MBIST and
 # pclk) its last level drives up to 8 registers spread over up to 1.2 mm, whose clock slew broke the kit's
 # limit. Every net that drives register clock pins more than 120 um apart (half perimeter) or more than 8 of
-# them is split by halving along the longer side until each part holds 8 pins within 120 um; each part gets a
-# buffer at its centre, and the parts' buffers are grouped by count alone, level by level.
-set split_span [expr {120.0 * $dbu}]
-set split_count 0
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
-set upper_master [[ord::get_db] findMaster sg13g2_buf_8]
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc halve {pins span} {
-    set xs [lmap pin $pins { lindex $pin 1 }]
-    set ys [lmap pin $pins { lindex $pin 2 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $pins] <= 8 && $width + $height <= $span} { return [list $pins] }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
-    set half [expr {[llength $sorted] / 2}]
-    concat [halve [lrange $sorted 0 [expr {$half - 1}]] $span] [halve [lrange $sorted $half end] $span]
-}
-
-# Above the leaves only the count binds, so that each level at least halves the number of drivers.
-proc split_net {net pins level} {
-    set parts [halve $pins [expr {$level ? 1e12 : $::split_span}]]
-    if {[llength $parts] == 1} {
-        foreach pin $pins { [lindex $pin 0] connect $net }
-        return
-    }
-    set block [ord::get_db_block]
-    set inputs {}
-    foreach part $parts {
-        set x [expr {round([tcl::mathop::+ {*}[lmap pin $part { lindex $pin 1 }]] / double([llength $part]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap pin $part { lindex $pin 2 }]] / double([llength $part]))}]
-        set name "clock_split_$::split_count"
-        incr ::split_count
-        set buffer [odb::dbInst_create $block [expr {$level ? $::upper_master : $::leaf_master}] $name]
-        set part_net [odb::dbNet_create $block "${name}_net"]
-        $part_net setSigType CLOCK
-        [$buffer findITerm X] connect $part_net
-        foreach pin $part { [lindex $pin 0] connect $part_net }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend inputs [list [$buffer findITerm A] $x $y]
-    }
-    split_net $net $inputs [expr {$level + 1}]
-}
+# them is split into a tree of its own (flow/trees.tcl).
+source flow/trees.tcl
+set leaf_tree [dict create prefix clock_split leaf sg13g2_buf_4 upper sg13g2_buf_8 span [expr {120.0 * $dbu}] growth 0 type CLOCK]
 
 set split_nets 0
 foreach port {clk pclk} {
     foreach net [tree_nets [[$block findBTerm $port] getNet]] {
-        set pins [lmap iterm [clock_pins $net] { list $iterm {*}[pin_centre $iterm] }]
+        set pins [clock_pins $net]
         if {[llength $pins] < 2} continue
-        set xs [lmap pin $pins { lindex $pin 1 }]
-        set ys [lmap pin $pins { lindex $pin 2 }]
+        set centres [lmap iterm $pins { pin_centre $iterm }]
+        set xs [lmap centre $centres { lindex $centre 0 }]
+        set ys [lmap centre $centres { lindex $centre 1 }]
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {[llength $pins] <= 8 && $span <= $split_span} continue
-        foreach pin $pins { [lindex $pin 0] disconnect }
-        split_net $net $pins 0
+        if {[llength $pins] <= 8 && $span <= [dict get $leaf_tree span]} continue
+        buffer_tree $net $pins $leaf_tree
         incr split_nets
     }
 }
-puts "FLOW leaf split: $split_nets clock nets, $split_count buffers"
+puts "FLOW leaf split: $split_nets clock nets, $::tree_count(clock_split) buffers"
+
+# FANOUT SPLIT
+# The kit's fanout limit of 8 binds every clock net. The tree builder's root of a small clock can drive more
+# (16 at the pclk root), so such a net gets a level of buffers grouped by count.
+set fanout_tree [dict create prefix clock_fanout leaf sg13g2_buf_8 upper sg13g2_buf_8 span 1e12 growth 0 type CLOCK]
+set fanout_nets 0
+foreach port {clk pclk} {
+    foreach net [tree_nets [[$block findBTerm $port] getNet]] {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend sinks $iterm }
+        }
+        if {[llength $sinks] <= 8} continue
+        buffer_tree $net $sinks $fanout_tree
+        incr fanout_nets
+    }
+}
+puts "FLOW fanout split: $fanout_nets clock nets"
 detailed_placement
 estimate_parasitics -placement
 
@@ -140,8 +116,9 @@ estimate_parasitics -placement
 # Each SRAM is clocked about 0.8 ns ahead of the registers that drive its inputs, which covers its input hold
 # at the slow corner and gives its read path the same time. Its clock pins hang on a buffer beside them, fed
 # from the net of its gate's tree that arrives closest to that lead, counting the buffer and the wire to it.
-# Only nets of the tree's own buffers within 600 um are taken, since the gate cell itself is too weak to carry
-# a long branch without slowing every register below it.
+# Nets of the tree's own buffers are taken within 600 um. The gate cell itself is too weak to carry a long
+# branch without slowing every register below it, so a buf_16 beside each gate also offers the gate's own
+# arrival at any distance. The shallower tree of runs/cts-2 left too few early nets near the macros without it.
 proc launch_mean {inst} {
     set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
     set total 0.0
@@ -161,14 +138,27 @@ set wire_delay 3.6e-7
 set reach [expr {600.0 * $dbu}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set gated_nets [lsort -unique [lmap {name pins} $macro_clocks { lindex $pins 0 1 }]]
+set spine_master [[ord::get_db] findMaster sg13g2_buf_16]
 foreach gated $gated_nets {
     set candidates {}
     foreach net [tree_nets $gated] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} continue
         lassign [[$driver getInst] getLocation] x y
-        lappend candidates [list $net [arrival $driver] $x $y]
+        lappend candidates [list $net [arrival $driver] $x $y 0]
     }
+
+    set gate_output [$gated getFirstOutput]
+    set gate_name [[$gate_output getInst] getName]
+    lassign [[$gate_output getInst] getLocation] gate_x gate_y
+    set spine [odb::dbInst_create $block $spine_master "${gate_name}_sram_spine"]
+    set spine_net [odb::dbNet_create $block "${gate_name}_sram_spine"]
+    $spine_net setSigType CLOCK
+    [$spine findITerm A] connect $gated
+    [$spine findITerm X] connect $spine_net
+    $spine setLocation $gate_x $gate_y
+    $spine setPlacementStatus PLACED
+    lappend candidates [list $spine_net [expr {[arrival $gate_output] + $buffer_delay}] $gate_x $gate_y 1]
 
     dict for {name pins} $macro_clocks {
         if {[lindex $pins 0 1] ne $gated} continue
@@ -179,9 +169,9 @@ foreach gated $gated_nets {
         set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         set best {}
         foreach candidate $candidates {
-            lassign $candidate net time x y
+            lassign $candidate net time x y direct
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance > $reach} continue
+            if {$distance > $reach && !$direct} continue
             set micron [expr {$distance / double($dbu)}]
             set expected [expr {$time + $buffer_delay + $wire_delay * $micron * $micron}]
             set error [expr {abs($expected - $target)}]
@@ -202,6 +192,11 @@ foreach gated $gated_nets {
         $buffer setPlacementStatus PLACED
         puts [format "FLOW SRAM clock %s: %d launching registers at %.3f ns on average, fed from %s, expected %.3f ns" \
             $name $launchers $mean [$source getName] $expected]
+    }
+
+    if {[llength [$spine_net getITerms]] == 1} {
+        odb::dbInst_destroy $spine
+        odb::dbNet_destroy $spine_net
     }
 }
 global_connect
@@ -225,16 +220,41 @@ foreach port {clk pclk} {
     puts [format "FLOW %s registers: %d, arrival %.3f to %.3f ns, mean %.3f ns" $port [llength $times] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
+set gated_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![string match "sg13g2_slgcp_*" [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set times {}
+    foreach net [tree_nets [$output getNet]] {
+        foreach pin [clock_pins $net] {
+            lappend times [arrival $pin]
+            dict set gated_pins $pin 1
+        }
+    }
+    if {![llength $times]} continue
+    puts [format "FLOW clock gate %s: gate output %.3f ns, %d registers at %.3f to %.3f ns, mean %.3f ns" [$inst getName] \
+        [arrival $output] [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+set times {}
+foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+    foreach pin [clock_pins $net] {
+        if {![dict exists $gated_pins $pin]} { lappend times [arrival $pin] }
+    }
+}
+puts [format "FLOW clk ungated: %d registers at %.3f to %.3f ns, mean %.3f ns" [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 report_clock_skew -setup -digits 3
 report_clock_min_period
 
 # TIMING REPAIR
 # The tree builder moves each clock gate towards its registers, which leaves long enable nets behind.
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 
 # Both corners are loaded, so setup is repaired at the slow corner and hold at both. Delay cells are allowed
 # from the hold repair on.
 repair_timing -setup -setup_margin 0.05
+remove_buffer_chains
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05
 detailed_placement

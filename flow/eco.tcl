@@ -3,11 +3,11 @@ read_db $build/5_2_route.odb
 design_settings
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set_thread_count 8
 
 # TIMING ON EXTRACTED WIRES
-# The repair below reads the same extraction as the final stage and sign-off, not estimates, since the routes
+# The first repair reads the same extraction as the final stage and sign-off, not estimates, since the routes
 # round the macro rows are far longer than the placer's Steiner trees. flow/extract.tcl wrote it. Nets that
 # repair changes have no extraction and get wire load models (EST-0027): setting placement estimates first
 # stops repair with EST-0104.
@@ -33,8 +33,9 @@ foreach inst [$block getInsts] {
 # margin that covers the difference between this extraction and sign-off's.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 repair_timing -setup -setup_margin 0.05
+remove_buffer_chains
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.08
 
@@ -67,6 +68,49 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW ECO: $new_cells new cells, $changed_cells resized or moved"
 global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
+
+# REPAIR ON ROUTES
+# Wire load models put a drive-1 buffer on 260 fF of route-3's worst path. The block is therefore routed
+# globally again and the changed nets are judged on their routes. Global-route estimates of route-3's final
+# database read -0.88 ns and a TNS of -39.9 ns at the slow corner, against -0.81 and -40.5 ns from sign-off's
+# extraction (runs/corr-1), so this second round sees nearly what sign-off will.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/5_3_eco_congestion_full.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts [format "FLOW ECO global route %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, hold TNS %.3f ns" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+        [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+set before_routes [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict set before_routes [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_electrical
+repair_timing -setup -setup_margin 0.02
+remove_buffer_chains
+repair_timing -hold -hold_margin 0.05
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || ![dict exists $before_routes $name]} continue
+    if {[lindex [dict get $before_routes $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion_routes.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts [format "FLOW ECO repaired on routes %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, hold TNS %.3f ns" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+        [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
 
 # An incremental detailed route over the old wires left the trunk nets' wires in pieces that extraction could
 # not join (runs/eco-1), so every signal wire is removed and the whole block is routed again from the global

@@ -3,7 +3,9 @@ read_db $build/4_cts.odb
 design_settings
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Clock nets stay off Metal2, which the router would leave at the default width on short trunk nets between
+# neighbouring buffers. Metal2 is then used only in the via stacks at their pins.
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 # LAYER ADJUSTMENTS
 # Metal2 carries most cell pin access and Metal3 the short links between rows, so global routing leaves more of
@@ -36,13 +38,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02
+remove_buffer_chains
 # A hold margin of 30 ps left 13 paths into SRAM data inputs 64 ps short at the fast corner on extracted wires
 # (runs/route-1), so the margin is 80 ps.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

@@ -2,7 +2,7 @@ source flow/setup.tcl
 read_db $build/2_2_pdn.odb
 design_settings
 read_constraints $::env(SDC_FUNC)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 # CHANNEL G KEEP-OUT
 # Nothing crosses a macro row, and the placer sees no cost in a net from channel G to channel K, which has to
@@ -30,10 +30,32 @@ global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -p
 repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
 repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
 
+# RESET TREES
+# The core reset leaves its synchronizer on one net to about 7,900 flops, and a fanout repair gave it weak
+# buffers on long wires that missed recovery by 0.45 ns (route-3). Each reset net is therefore rebuilt here, in
+# place of the placer's buffers, as a tree by location (flow/trees.tcl): leaf groups of at most 8 pins within
+# 120 um, each with a buf_4, and buf_16 levels above them whose groups span at most 480 um, 1,920 um and so on,
+# so that every flop sees the release within the same cycle.
+source flow/trees.tcl
+set reset_tree [dict create prefix reset_tree leaf sg13g2_buf_4 upper sg13g2_buf_16 span [expr {120.0 * $dbu}] growth 4 type SIGNAL]
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    dict incr reset_roots [tree_root [$pin getNet]]
+}
+dict for {net count} $reset_roots {
+    set driver [$net getFirstOutput]
+    if {$count <= 64 || $driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
+    puts "FLOW reset tree on [$net getName]: [rebuild_tree $net $reset_tree] loads"
+}
+puts "FLOW reset tree buffers: [expr {[info exists ::tree_count(reset_tree)] ? $::tree_count(reset_tree) : 0}]"
+
 # REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 repair_timing -setup -setup_margin 0.05
+remove_buffer_chains
 detailed_placement
 check_placement -verbose
 

@@ -3,7 +3,7 @@ read_db $build/5_1_grt.odb
 design_settings
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 # The detailed router is the longest step, so it alone runs on eight threads.
 set_thread_count 8

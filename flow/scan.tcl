@@ -171,12 +171,10 @@ foreach net [$block getNets] {
 global_connect
 
 # REPAIR
-# Scan inputs and outputs now run to the north edge, so their long nets need buffers. The functional
-# constraints hold scan_en and test_mode constant, and repair leaves a constant net alone, so they are released
-# here to give scan_en a buffer tree for its 7,990 loads.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Scan inputs and outputs now run to the north edge, so their long nets need buffers, and scan_en a buffer tree
+# for its 7,990 loads.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 detailed_placement
 check_placement -verbose
 

@@ -19,20 +19,55 @@ proc design_settings {} {
         sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
     # WIRE ESTIMATES
-    # Layer values from the OpenROAD flow's correlation on this kit.
+    # Layer values from the OpenROAD flow's correlation on this kit, with the cut resistances of the technology
+    # LEF (20 ohm a Via1 to Via4 cut), which sign-off's extraction uses too. The flow's 2 ohm made its own
+    # extraction of route-3 read -0.51 ns where sign-off's read -0.81 ns. Placement's Steiner trees carried 17%
+    # less wire capacitance than route-3's extraction (808 against 972 pF), so the placement value is raised
+    # by 1.2 (runs/corr-1).
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
     set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
     set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
     set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
     set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-    set_layer_rc -via Via1 -resistance 2.0E-3
-    set_layer_rc -via Via2 -resistance 2.0E-3
-    set_layer_rc -via Via3 -resistance 2.0E-3
-    set_layer_rc -via Via4 -resistance 2.0E-3
-    set_layer_rc -via TopVia1 -resistance 0.4E-3
-    set_layer_rc -via TopVia2 -resistance 0.22E-3
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+    set_layer_rc -via Via1 -resistance 2.0E-2
+    set_layer_rc -via Via2 -resistance 2.0E-2
+    set_layer_rc -via Via3 -resistance 2.0E-2
+    set_layer_rc -via Via4 -resistance 2.0E-2
+    set_layer_rc -via TopVia1 -resistance 4.0E-3
+    set_layer_rc -via TopVia2 -resistance 2.2E-3
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.07686E-04
     set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+}
+
+# The functional constraints hold test_mode and scan_en constant, and repair leaves a constant net alone. Both
+# are released while slew, capacitance and fanout are repaired, since their nets still switch in test and
+# stretch whenever the clock gates and scan flops that they reach move.
+proc repair_electrical {} {
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 $test_ports
+}
+
+# Setup repair can string dozens of drive-1 rebuffer cells, one after another, on a side path and then fail on
+# that path (4 ns of them on a filter path in a trial of runs/cts-2). Every rebuffer cell that drives or is
+# driven by another one is removed after each setup repair. remove_buffers with no names strips every buffer,
+# the clock tree too, so it runs only on a list that is not empty.
+proc remove_buffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "rebuffer*" [$inst getName]]} continue
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        set upstream [expr {$driver ne "NULL" && [string match "rebuffer*" [[$driver getInst] getName]]}]
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        set downstream [expr {[llength $loads] == 1 && [string match "rebuffer*" [[[lindex $loads 0] getInst] getName]]}]
+        if {$upstream || $downstream} { lappend names [$inst getName] }
+    }
+    if {[llength $names]} { remove_buffers {*}$names }
+    puts "FLOW chained rebuffer cells removed: [llength $names]"
 }
 
 # A constraint whose object list is empty or an endpoint without a check stops the flow here, not at sign-off.
