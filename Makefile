@@ -8,6 +8,7 @@ all: place
 
 include model/Makefile.model
 include flow/Makefile.flow
+include flow/Makefile.views
 include scripts/Makefile.checks
 
 # CI

@@ -1,28 +1,39 @@
 # One corner is loaded a session, since with several loaded the fast view takes the slow clock-to-output and
 # would hide hold misses at the chip level.
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set build $::env(BUILD)
-set corner $::env(CORNER)
-set_thread_count 4
-
-# LIBERTY
-set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set macro_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
-foreach macro $::env(MACROS) {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_suffix.lib
-}
-read_db $build/6_final.odb
-read_spef $build/6_final.spef
+source flow/views_corner.tcl
 
 # CONSTRAINTS
-# The chip level drives the ports with its own cells, so the view carries no driving cell of ours.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_drive 0 [all_inputs]
-
-write_timing_model -library_name cta_$corner $build/views/cta_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/cta.lef
-    write_sdc $build/views/cta_func.sdc
+# write_timing_model counts the ports' driving cell into every arc, and the chip drives them with its own cells,
+# so the model is written from the functional SDC without its set_driving_cell.
+set source [open $::env(SDC_FUNC)]
+set lines [split [read $source] "\n"]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] != [llength $lines] - 1} {
+    error "$::env(SDC_FUNC) should hold exactly one set_driving_cell"
 }
+set model_sdc $::env(VIEWS_WORK)/cta_func_model.sdc
+file mkdir [file dirname $model_sdc]
+set target [open $model_sdc w]
+puts $target [join $kept "\n"]
+close $target
+read_sdc $model_sdc
+
+# CLOCK ARRIVAL
+# Port budgets count from the mean clock arrival at the registers, which the model does not carry, so it is
+# written beside it for the chip's tree and for the reading check.
+set arrival [open $views/cta_${corner}_clock_arrival.txt w]
+puts $arrival "# clock, mean, earliest and latest arrival at the register clock pins in ns, $corner corner"
+foreach clock {clk pclk} {
+    lassign [::clock_arrival::measure $clock] name pins
+    set times {}
+    dict for {pin corners} $pins { lappend times [expr {[lindex $corners 1] * 1e9}] }
+    set mean [mean_clock_arrival $clock]
+    set line [format "%s %.4f %.4f %.4f" $clock $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    puts $arrival $line
+    puts "FLOW views $corner clock arrival $line ([llength $times] registers)"
+}
+close $arrival
+
+write_timing_model -library_name cta_$corner $views/cta_$corner.lib
+puts "FLOW views $corner Liberty written"
