@@ -1,5 +1,18 @@
 source flow/setup.tcl
 read_db $build/5_2_route.odb
+
+# NET NAMES
+# A net named exactly as an instance (the SRAM clock spines of the clock-tree stage) is read by the SPEF
+# readers as that instance's pin, so its parasitics are lost (STA-1652). Such nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        set name [$net getName]
+        $net rename "${name}_net"
+        puts "FLOW net $name renamed ${name}_net"
+    }
+}
+
 design_settings
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -68,49 +81,6 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW ECO: $new_cells new cells, $changed_cells resized or moved"
 global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
-
-# REPAIR ON ROUTES
-# Wire load models put a drive-1 buffer on 260 fF of route-3's worst path. The block is therefore routed
-# globally again and the changed nets are judged on their routes. Global-route estimates of route-3's final
-# database read -0.88 ns and a TNS of -39.9 ns at the slow corner, against -0.81 and -40.5 ns from sign-off's
-# extraction (runs/corr-1), so this second round sees nearly what sign-off will.
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/5_3_eco_congestion_full.rpt
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    puts [format "FLOW ECO global route %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, hold TNS %.3f ns" $corner \
-        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-        [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-}
-set before_routes [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    dict set before_routes [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-global_route -start_incremental
-repair_electrical
-repair_timing -setup -setup_margin 0.02
-remove_buffer_chains
-repair_timing -hold -hold_margin 0.05
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock] || ![dict exists $before_routes $name]} continue
-    if {[lindex [dict get $before_routes $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion_routes.rpt
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    puts [format "FLOW ECO repaired on routes %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, hold TNS %.3f ns" $corner \
-        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-        [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-}
 
 # An incremental detailed route over the old wires left the trunk nets' wires in pieces that extraction could
 # not join (runs/eco-1), so every signal wire is removed and the whole block is routed again from the global

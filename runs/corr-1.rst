@@ -36,8 +36,10 @@ Findings:
   they cannot see the detours round the macro rows, which the 0.75 ns of slack between them mostly comes from.
 
 Fixes in the flow (flow/setup.tcl): the LEF's cut resistances in every stage and in the flow's extraction, and
-the placement wire capacitance raised by 1.2. The ECO's second round judges the nets that it changes on global
-routes, which this study showed to be close to sign-off's extraction.
+the placement wire capacitance raised by 1.2. A second ECO round on global routes, which this study seemed to
+support, was tried in run route-4 and rejected (runs/eco-2): a global route from the bare pins read -4.18 ns
+where the extraction read -1.25 ns, so the close figures above hold only for a global route over existing
+wires.
 
 Not done: the per-net resistance was not compared, only the capacitance and the slack, and the study used one
 database.
