@@ -408,6 +408,15 @@ rises, the first APB transfer is answered normally once
 the core is out of reset. A transfer takes seven ``pclk`` cycles from the setup phase to ``pready``, or eight
 when the previous acknowledge is still falling.
 
+The core reset leaves its synchronizer (``u_core_reset_sync``) on one net, which reaches the reset pins of
+about 1,500 flops. The flow builds that net as a buffer tree by location at placement: groups of at most 8 pins
+within 120 um, each driven by a ``sg13g2_buf_4`` at its centre, under levels of ``sg13g2_buf_16`` whose groups
+span at most 480 um and 1,920 um. Every flop therefore sees the release of one synchronizer stage in the same
+clock cycle, provided that the tree's delay fits the recovery check of each reset pin, which sign-off times at
+every corner. We chose one synchronizer and a tree over a synchronizer stage copied per region, because copies
+of the last stage would each need their own scan and equivalence handling and would still need a tree below
+them. The APB reset is built the same way for its 77 flops.
+
 Test mode
 ---------
 
@@ -500,13 +509,29 @@ Clocking
 --------
 
 ``clk`` enters on the north edge over the street and ``pclk`` on the west edge. The tree is built at the clock-tree
-stage with a leaf fanout of at most 8. Where the tree builder leaves a net driving register clock pins more than
-120 um apart or more than 8 of them, as on the small gated clocks, the net is split into parts of at most 8 pins
-within 120 um, each with a buffer of its own. SRAM clock pins are fed from an earlier level of the tree, about 0.8 ns
-ahead of the registers, which covers the macros' input hold of 0.8 to 1.05 ns at the slow corner and gives their
-read path the same time. Trunk nets, from the root to the nets that drive the leaf buffers, are routed at double
-width and double spacing. Both clocks run at 25 MHz in scan shift, through the eight chains described under
-Test mode.
+stage from ``sg13g2_buf_16`` at the root and ``sg13g2_buf_4`` to ``sg13g2_buf_16`` along the branches, one every
+300 um at most, with leaf clusters of at most 8 registers within 60 um. The tree builder's branches are binary,
+so each level halves the number of sinks and the registers sit about 3 ns behind the port at the slow corner
+(runs/cts-2). Each unit's clock gate branches off the root tree and has a tree of its own below it. The smaller
+gated trees and the ungated registers are balanced against the largest by delay buffers ahead of their gates.
+
+Where the tree builder leaves a net driving register clock pins more than 120 um apart or more than 8 of them, as
+on the small gated clocks, the net is split into parts of at most 8 pins within 120 um, each with a buffer of its
+own. Where a tree net drives more than 8 inputs of any kind (the ``pclk`` root), a level of buffers grouped by
+count is added. SRAM clock pins are fed from an earlier level of their gate's tree, or from a buffer beside the
+gate, chosen to come about 0.8 ns ahead of the registers where the tree allows it. Trunk nets, from the root to the nets that drive the
+leaf buffers, are routed at double width and double spacing on Metal3 to Metal5. Clock nets do not use Metal2
+outside the via stacks at their pins, because the router leaves short trunk wires there at the default width.
+
+The lead serves the macros' input hold and their read paths, and the shallower tree cannot give the row and
+list SRAMs 0.8 ns, because their gates sit late behind the tree builder's balancing buffers. The window that a
+macro's pins need is therefore taken from sign-off's slacks at those pins. A change of lead moves the read paths
+and the input hold checks by the same amount and the input setup checks by the opposite amount. Each SRAM's lead
+may therefore fall by the smallest of its read setup slack at slow and its input hold slacks at slow and fast, and
+rise by its input setup slack at slow, with the run's hold cells in place and 50 ps kept clear of each end.
+``make clock-util`` holds every lead inside its own window (scripts/lead_window.py).
+
+Both clocks run at 25 MHz in scan shift, through the eight chains described under Test mode.
 
 Port budgets in ``shift`` are the specification's choice: every scan pin, and every functional pin while shifting,
 has a quarter of the 40 ns period as input and output delay.

@@ -32,9 +32,6 @@ if {$clocking eq ""} { error "doc/spec.rst has no section Clocking" }
 if {![regexp {sized for ([0-9.]+)% utilization} $floorplan -> utilization_bar]} {
     error "section Floorplan states no utilization"
 }
-if {![regexp {about ([0-9.]+) ns ahead of the registers} $clocking -> planned_lead]} {
-    error "section Clocking states no SRAM clock lead"
-}
 
 # DATABASE
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/cta/6_final.odb"}]
@@ -154,9 +151,8 @@ foreach port {clk pclk} {
 
 # SRAM CLOCK LEAD
 # The lead is the mean clock arrival of the registers that launch into a macro's inputs less the arrival at its
-# clock pins. The specification plans it at about 0.8 ns at the slow corner and gives no tolerance, so we hold
-# it within LEAD_TOLERANCE (default 0.2 ns) of the planned figure there. The fast-corner figure is printed only.
-set tolerance [expr {[info exists ::env(LEAD_TOLERANCE)] ? $::env(LEAD_TOLERANCE) : 0.2}]
+# clock pins. Its window comes from sign-off's slacks at the macro pins, which scripts/lead_window.py reads, so
+# this check only measures it.
 set clk_nets [expr {[dict exists $clock_nets clk] ? [dict get $clock_nets clk] : {}}]
 set launch_registers {}
 foreach inst $macros {
@@ -189,17 +185,8 @@ foreach inst $macros {
         lassign [figures [lmap pin $clock_pins { arrival $pin $corner }]] - - - macro_time
         lassign [figures [lmap pin $registers { arrival $pin $corner }]] - - - launch_time
         set lead [expr {$launch_time - $macro_time}]
-        if {$corner eq "slow"} {
-            set bar [format "bar %.2f to %.2f ns" [expr {$planned_lead - $tolerance}] [expr {$planned_lead + $tolerance}]]
-        } else {
-            set bar "no bar"
-        }
-        puts [format "SRAM clock %s %s: %d clock pins at %.3f ns, %d launching registers at %.3f ns, lead %.3f ns (%s)" \
-            $name $corner [llength $clock_pins] $macro_time [llength $registers] $launch_time $lead $bar]
-        if {$corner eq "slow" && abs($lead - $planned_lead) > $tolerance} {
-            fail [format "SRAM clock lead %s %.3f ns at the slow corner, planned %.2f ns within %.2f ns" \
-                $name $lead $planned_lead $tolerance]
-        }
+        puts [format "SRAM clock %s %s: %d clock pins at %.3f ns, %d launching registers at %.3f ns, lead %.3f ns" \
+            $name $corner [llength $clock_pins] $macro_time [llength $registers] $launch_time $lead]
     }
     incr leads
 }

@@ -11,6 +11,8 @@ EM_FRACTION = 0.35          # 70% of the LEF DC limit, derated by half for 15 ye
 IR_SCALE = 1.25
 IR_SCALED_BAR_PCT = 2.0     # static drop at 1.25 times peak power, per rail
 IR_RUN_BAR_PCT = 1.6        # the same bar held at peak power
+POWER_AGREEMENT = 0.05      # own workload power against the sign-off figure
+PEAK_POWER_KEYS = ("workload_mw", "peak_mw", "ratio")
 WORST_PRINTED = 3
 WORST_EXCERPT = 10
 BUCKET = 50.0
@@ -171,11 +173,37 @@ def number(text, path, line):
         stop(f"{path} line {line}: '{text}' is not a number")
 
 
+# PEAK POWER
+# The sign-off run's currents are those of the whole workload. make peak-power measures the workload and the
+# peak window alike on the final netlist, and their ratio scales every current and the static drop to peak.
+def read_peak_power(path):
+    values = {}
+    try:
+        with open(path) as file:
+            for index, line in enumerate(file, start=1):
+                words = line.split()
+                if len(words) == 2 and words[0] in PEAK_POWER_KEYS:
+                    values[words[0]] = number(words[1], path, index)
+                elif len(words) >= 2 and words[0] in ("window", "corner"):
+                    values[words[0]] = line.strip()
+    except OSError as error:
+        stop(f"{path}: {error.strerror} (make peak-power writes it)")
+    for key in PEAK_POWER_KEYS:
+        if key not in values:
+            stop(f"{path}: no {key} line")
+        if not values[key] > 0.0:
+            stop(f"{path}: {key} is {values[key]}")
+    if abs(values["peak_mw"] / values["workload_mw"] / values["ratio"] - 1.0) > 1e-4:
+        stop(f"{path}: ratio {values['ratio']} is not {values['peak_mw']} / {values['workload_mw']} mW")
+    return values
+
+
 def main():
-    if len(sys.argv) < 2:
-        stop("usage: grid_em.py SIGNOFF_OUTPUT [EXCERPT]")
+    if len(sys.argv) < 3:
+        stop("usage: grid_em.py SIGNOFF_OUTPUT PEAK_POWER [EXCERPT]")
     folder = sys.argv[1]
-    excerpt_path = sys.argv[2] if len(sys.argv) > 2 else "build/grid_checks/grid_em.txt"
+    power_path = sys.argv[2]
+    excerpt_path = sys.argv[3] if len(sys.argv) > 3 else "build/grid_checks/grid_em.txt"
     odb_path = os.environ.get("GRID_ODB", os.path.join(folder, "layout", "final.odb"))
     lef_path = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
 
@@ -202,8 +230,21 @@ def main():
     if run_drop_pct <= 0:
         stop(f"{report_path}: ir_drop_pct is {run_drop_pct}")
     supply_mv = figures["ir_drop_mv"] * 100.0 / run_drop_pct
-    print(f"sign-off power {figures['power_mw']:.2f} mW (the workload's, taken as peak), "
+    print(f"sign-off power {figures['power_mw']:.2f} mW (workload mean), "
           f"static drop {run_drop_pct:.3f}% ({figures['ir_drop_mv']:.2f} mV of {supply_mv:.0f} mV)")
+
+    peak = read_peak_power(power_path)
+    scale = peak["ratio"]
+    power_line = (f"workload {peak['workload_mw']:.2f} mW, peak window {peak['peak_mw']:.2f} mW, "
+                  f"ratio {scale:.4f} ({power_path})")
+    print(f"peak power: {power_line}")
+    if "window" in peak:
+        print(f"peak power: {peak['window']}")
+    agreement = peak["workload_mw"] / figures["power_mw"] - 1.0
+    if abs(agreement) > POWER_AGREEMENT:
+        stop(f"{power_path}: workload {peak['workload_mw']:.2f} mW against the sign-off run's "
+             f"{figures['power_mw']:.2f} mW ({agreement:+.1%}), so it is not from the same netlist and corner")
+    run_drop_pct *= scale
 
     # DATABASE
     if not os.path.exists(odb_path):
@@ -229,10 +270,12 @@ def main():
         voltage_path = os.path.join(folder, "ir", f"{name}.voltage.csv")
         voltages = [number(row[5], voltage_path, line + 2) for line, row in enumerate(read_table(voltage_path, VOLTAGE_COLUMNS))]
         worst = max(voltages) if ground else min(voltages)
-        drop_mv = worst * 1000.0 if ground else supply_mv - worst * 1000.0
+        run_drop_mv = worst * 1000.0 if ground else supply_mv - worst * 1000.0
+        drop_mv = scale * run_drop_mv
         drop_pct = 100.0 * drop_mv / supply_mv
         scaled_pct = IR_SCALE * drop_pct
-        line = (f"{name}: {len(voltages)} pins, worst {worst:.4f} V, drop {drop_mv:.2f} mV = {drop_pct:.3f}% at peak, "
+        line = (f"{name}: {len(voltages)} pins, worst {worst:.4f} V, drop {run_drop_mv:.2f} mV in the sign-off run, "
+                f"{drop_mv:.2f} mV = {drop_pct:.3f}% at peak, "
                 f"{scaled_pct:.3f}% at {IR_SCALE} times peak (bar {IR_SCALED_BAR_PCT}%)")
         print(f"IR {line}")
         ir_lines.append(line)
@@ -249,7 +292,7 @@ def main():
         for line, row in enumerate(rows, start=2):
             layer0, layer1 = row[0].strip(), row[3].strip()
             x0, y0, x1, y1 = (number(row[i], current_path, line) for i in (1, 2, 4, 5))
-            current_ma = abs(number(row[6], current_path, line)) * 1000.0
+            current_ma = scale * abs(number(row[6], current_path, line)) * 1000.0
             if layer0 not in kinds or layer1 not in kinds:
                 stop(f"{current_path} line {line}: unknown layer {layer0} or {layer1}")
             if layer0 == layer1 and layer0 not in limits:
@@ -331,13 +374,16 @@ def main():
                             f"ratio {ratio:.3f}  {place}")
 
     # RUN FIGURE
-    line = f"sign-off figure {run_drop_pct:.3f}% at peak (bar {IR_RUN_BAR_PCT}%)"
+    line = f"sign-off figure {figures['ir_drop_pct']:.3f}%, {run_drop_pct:.3f}% at peak (bar {IR_RUN_BAR_PCT}%)"
     print(f"IR {line}")
     if run_drop_pct > IR_RUN_BAR_PCT:
-        fail(f"IR sign-off figure {run_drop_pct:.3f}%, bar {IR_RUN_BAR_PCT}%")
+        fail(f"IR sign-off figure at peak {run_drop_pct:.3f}%, bar {IR_RUN_BAR_PCT}%")
 
     # EXCERPT
-    excerpt += [f"Sign-off power {figures['power_mw']:.2f} mW, static drop {run_drop_pct:.3f}% at peak "
+    excerpt += [f"Sign-off power {figures['power_mw']:.2f} mW (workload mean). Own power measurement: {power_line}.",
+                f"{peak.get('window', 'window not stated')}. Every current and the static drop are the sign-off "
+                f"run's times {scale:.4f}.", ""]
+    excerpt += [f"Static drop {run_drop_pct:.3f}% at peak "
                 f"(bar {IR_RUN_BAR_PCT}%).", "", "Static drop per rail:"]
     excerpt += [f"  {item}" for item in ir_lines] + ["", "Electromigration, density against "
                 f"{EM_FRACTION:.0%} of the LEF DC limit (ratio 1 is the bar):"] + em_lines
