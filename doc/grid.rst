@@ -91,14 +91,18 @@ Figure                           Value                                      Run
 ================================ ========================================== ==========================
 workload power                   69.87 mW at typical, the mean over the     route-3 sign-off
                                  workload run (SRAMs 7.01 mW of it)
-peak-window power                to be filled from the final run            final run, ``make grid-em``
-ratio of peak to workload power  to be filled from the final run            final run, ``make grid-em``
+workload power, own measurement  81.20 mW at typical (sign-off 80.52 mW)     route-4, ``make peak-power``
+peak-window power                134.87 mW at typical, map 3's ingress      route-4, ``make peak-power``
+                                 while map 2 is tracked
+ratio of peak to workload power  1.661                                      route-4, ``make peak-power``
 ================================ ========================================== ==========================
 
 The grid is judged at peak power, the mean over the peak window alone: the ingress of one map while the previous
 map's 64 tracks and 256 detections are tracked. Both powers come from the same final netlist, parasitics and
-corner, so each current, drop and EM ratio at peak is the workload figure times their ratio. Until that ratio is
-measured, the route-3 figures below are at the workload power.
+corner, so each current, drop and EM ratio at peak is the workload figure times their ratio. The route-3 figures
+below are at route-3's workload power. Route-4 at peak gives a static drop of 0.906% on VDD (1.133% at 1.25 times
+peak) and puts 29 Metal1 rail segments over the EM bar, worst 1.268 of it at (397.7, 771.1) um
+(``runs/route-4-grid.txt``). These are estimates, since they rest on the SRAMs' typical-only abstracts.
 
 Static drop
 -----------

@@ -26,6 +26,8 @@ eco-1    ECO        53,638  -1.140  -12.17    +0.031     not read not run  2,081
 grt-4    global rt. 53,638  -6.935  -872.87   -0.190     0        not run  2,093,967    :doc:`grt-4`
 route-2  sign-off   53,093  -0.742  -27.17    -0.075     0        0        2,053,822    :doc:`route-2`
 route-3  sign-off   53,093  -0.623  -19.75    +0.064     0        0        2,055,890    :doc:`route-3`
+eco-2    ECO        53,093  -4.178  -173.30   -0.116     0        not run  not read     :doc:`eco-2`
+route-4  sign-off   53,093  -1.151  -26.97    +0.072     0        0        2,117,059    :doc:`route-4`
 ======== ========== ======= ======= ========= ========== ======== ======== ============ ===================
 
 Cells are synthesized cells before scan and repair. Area is the placed area of cells and macros, against a core of
@@ -37,7 +39,9 @@ incremental route after repair. route-1 gives the sign-off run's figures: setup 
 the worst hold or removal slack at fast. Its DRC figure is the count of markers of the kit's main rules.
 eco-1 gives the flow's own extraction after the ECO on a copy of route-1, and grt-4 the figures after a second
 full global route, which was rejected. route-2 and route-3 give their sign-off runs' figures, as route-1 does.
-route-3 meets hold but misses recovery by 0.454 ns at the slow corner.
+route-3 meets hold but misses recovery by 0.454 ns at the slow corner. eco-2 gives the fresh global route of
+its rejected second ECO round. route-4 meets hold and recovery. The clock-tree trials of runs/cts-2 and the
+estimate study of runs/corr-1 are not flow runs and have no row.
 
 .. toctree::
    :hidden:
@@ -54,3 +58,7 @@ route-3 meets hold but misses recovery by 0.454 ns at the slow corner.
    grt-4
    route-2
    route-3
+   corr-1
+   cts-2
+   eco-2
+   route-4

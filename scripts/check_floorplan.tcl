@@ -237,7 +237,7 @@ foreach net_name {VDD VSS} {
 }
 result [expr {[dict size $stray] == 0}] "grid layers" "shapes off Metal1, Metal5 and TopMetal1: $stray"
 
-# The flow's own routing settings keep signals and clocks on Metal2 to Metal5.
+# The flow's own routing settings keep signals on Metal2 to Metal5 and clocks on Metal3 to Metal5.
 set settings {}
 foreach script [glob flow/*.tcl] {
     set file [open $script]
@@ -248,7 +248,7 @@ foreach script [glob flow/*.tcl] {
 }
 set wrong_settings {}
 foreach setting $settings {
-    if {![regexp {^\S+: -signal Metal2-Metal5 -clock Metal2-Metal5$} $setting]} { lappend wrong_settings $setting }
+    if {![regexp {^\S+: -signal Metal2-Metal5 -clock Metal3-Metal5$} $setting]} { lappend wrong_settings $setting }
 }
 result [expr {[llength $settings] > 0 && [llength $wrong_settings] == 0}] "routing layers" \
     "[llength $settings] settings in flow/, wrong: $wrong_settings"

@@ -16,10 +16,10 @@ Metal2 to Metal5. The congestion map of its global route is `doc/images/cta_cong
 ## Targets and results
 
 The design is **not signed off**. The block is routed to GDS and the whole sign-off has run in both modes at
-every corner. Setup, recovery, electrical limits and clock slew are still missed, with the figures below. The
-flow and RTL are those of commit 2b8992f, and the figures come from its run route-3 on this machine
-(runs/route-3: route-2 through the ECO stage), with the kit's extra DRC rule sets left out as a release leaves
-them out.
+every corner. Setup, electrical limits and clock slew are still missed, and so are four of the project's own
+checks, with the figures below. The flow is that of commit d5b9d27 (the RTL and synthesis are unchanged since
+route-2), and the figures come from its run route-4 on this machine (`runs/route-4.rst`), with the kit's extra
+DRC rule sets left out as a release leaves them out. Release 1.0 has not been made.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -28,23 +28,25 @@ them out.
 | Ingress stall cycles (workload) | 0 | 0 | `bench_ingress_stall_cycles` |
 | Line and branch coverage | 90% each | 99.0% and 95.4% | sign-off `coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | passes; 30 of 30 and 16 of 20 in the draw of doc/verification.rst | sign-off `mutants`, in CI |
-| Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size`, runs/route-2 |
-| Global route | no overflow | no overflow | runs/route-2 (route-3 starts from its routed database) |
-| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -0.623 ns (71 endpoints, TNS -19.75 ns), recovery -0.454 ns (8 endpoints); hold, removal and pulse width met (pending) | sign-off `slack`, runs/route-3 |
-| Slew, capacitance, fanout | within limits | 58 pins over slew and 59 over capacitance at slow, fanout 16 at the pclk root (pending) | sign-off `electrical` |
-| Clock slew at typical | at most 150 ps | 232 ps at 3 register clock pins (pending) | sign-off `clocks` |
+| Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size` |
+| Outline | die at most 4,004,600 um2 | 2,817.60 x 1,421.28 um, 4,004,599 um2 | sign-off `goals` |
+| Global route | no overflow | no overflow | runs/route-4 |
+| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -1.151 ns (37 endpoints, TNS -26.97 ns); hold (+0.072 ns), recovery, removal and pulse width met (pending) | sign-off `slack` |
+| Slew, capacitance, fanout | within limits | 16 pins over slew (MBIST address nets at the macros), 13 over capacitance (worst 775 fF); fanout met (pending) | sign-off `electrical` |
+| Clock slew at typical | at most 150 ps | 324 ps at 4 register clock pins (pending) | sign-off `clocks` |
 | Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
 | March BIST on the final netlist | pass | pass, 24 of 24 gate-level runs | sign-off `gatesim` |
-| Static IR drop at peak (workload, 69.87 mW at typical) | 1.6% | VDD 0.471%, VSS 0.526% | sign-off `ir`, `make grid-em` |
-| Electromigration of every grid segment and via | 35% of the LEF DC limit | all under, worst at 0.680 of the bar (a Metal1 rail) | `make grid-em`, runs/route-3-grid.txt |
-| Static IR drop at 1.25 times peak | 2% | VDD 0.589%, VSS 0.658% | `make grid-em` |
+| Power at typical | none | 80.52 mW workload mean; peak window 134.87 mW, 1.661 times the workload by the project's own measurement (81.20 mW) | sign-off `power`, `make peak-power` |
+| Static IR drop at peak | 1.6% | 0.906% (VDD), from the sign-off run scaled to the peak window | `make grid-em`, runs/route-4-grid.txt |
+| Static IR drop at 1.25 times peak | 2% | 1.133% (VDD) | `make grid-em` |
+| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | 29 Metal1 rail segments over, worst 1.268 of the bar (pending) | `make grid-em` |
 | Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | clean (main rules; extra rule sets not run) | sign-off `drc`, `lvs` |
-| Clock trunk rule | double width and spacing | 393 of 713 trunk nets (pending) | `make trunk-rule` |
-| SRAM clock lead | about 0.8 ns | 0.71 to 0.84 ns at six SRAMs, 0.11 to 0.60 ns at the other six (pending) | `make clock-util` |
-| Utilization after routing | 53% | 52.55% | `make clock-util` |
-| Clock skew, register arrival spread at slow | no limit given | clk 0.940 ns, pclk 0.028 ns | `make clock-util` |
-| Scan: 8 chains of at most 1,000 flops, pclk alone | met | 8 chains, pclk alone, 7 chains of 1,130 or 1,131 (pending) | `make check-scan` |
+| Clock trunk rule | double width and spacing | 157 of 441 trunk nets with default-width Metal2 (pending) | `make trunk-rule` |
+| SRAM clock lead | inside the window its pins allow | all 12 inside, leads 0.04 to 0.65 ns | `make clock-util` |
+| Utilization after routing | 53% | 54.11% (pending) | `make clock-util` |
+| Clock skew, register arrival spread at slow | no limit given | clk 1.096 ns | `make clock-util` |
+| Scan: 8 chains, pclk alone, clk chains within one flop | met | 1,130 or 1,131 flops in chains 0 to 6, 77 pclk flops in chain 7 | `make check-scan` |
 | Scan shift through every chain | pass | pass on the final netlist | `make scan-shift` |
 | West pin order, floorplan, keep-outs | as doc/integration.rst | pass | `make check-floorplan`, in CI |
 | No control output unknown after reset (four-state, Icarus) | none unknown | none unknown | `make reset-sim`, in CI |
@@ -73,28 +75,33 @@ floorplan is a core of 2,797.44 x 1,398.60 um (3,912,500 um2) and a die of 2,817
 keep their RTL names), and route-2 kept the same outline.
 
 Closed:
-- Specification, interface, integration notes and design review table (`doc/`).
+- Specification, interface, integration notes, grid report and design review table (`doc/`).
 - Bit-exact reference model and generated cases, self-checking testbench with twelve runs, mutants and coverage
   above their bars, coverage and mutants in CI.
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
-  routed to GDS with antenna repair and fill (`make gds`), with the hand-off views (`make views`).
-- Full sign-off runs in both modes at every corner (runs/route-1 with the kit's extra DRC rules, runs/route-2
-  and runs/route-3, `runs/signoff.csv` from route-3). Gate-level BIST, equivalence to synthesis and to the RTL,
-  DRC, LVS, routing, antennas, static IR drop, power, crossings and constraints pass, and so does hold.
-- Grid electromigration and IR at 1.25 times peak, utilization, scan shift, pin order and floorplan, four-state
-  reset, each with a case that must fail.
+  routed to GDS with antenna repair and fill (`make gds`), and the hand-off views with their reading checks
+  (`make views`, `make views-check`, run on route-3's database).
+- Full sign-off runs in both modes at every corner (route-1 to route-4, `runs/signoff.csv` from route-4).
+  Gate-level BIST, equivalence to synthesis and to the RTL, DRC, LVS, routing, antennas, static IR drop, power,
+  crossings and constraints pass, and so do hold, recovery and removal.
+- Scan chains to the corrected rule, SRAM clock leads inside their derived windows, scan shift, pin order and
+  floorplan, four-state reset, and the peak-window power measurement, each with a case that must fail.
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
-Open, each in `signoff/pending` with its figure:
-- Setup in the filter (-0.623 ns), recovery at eight reset pins (-0.454 ns), slew, capacitance and the pclk
-  root's fanout, and clock slew at three register clock pins (runs/route-3). The ECO stage's setup repair
-  judges the nets that it changes by wire load models, and in route-3 it left a drive-1 buffer on 260 fF in
-  the worst path.
-- Trunk rule on 320 of 713 trunk nets, and the clock lead of six SRAMs.
-- Scan chains hold up to 1,131 flops against 1,000: 7,912 clk flops do not fit seven chains of 1,000 while the
-  pclk flops keep the eighth, so this needs more scan ports or chains that mix clocks.
-- The kit's extra DRC rule sets have not run on route-2. A second full run of route-1 with them took 3.5 hours,
-  and none of the six sets found a marker there.
+Open, each in `signoff/pending` with its figure and cause (runs/route-4):
+- Setup -1.151 ns in the filter. Its worst path starts at a flop whose net the global route sent round the macro
+  rows (775 fF). The global route needs 45 extra congestion iterations to clear channel K, and the detours that
+  its last incremental route makes go unrepaired. The ECO's second round on a fresh global route was tried and
+  dropped (runs/eco-2).
+- Slew on the MBIST address nets at the macros, capacitance on that flop and some SRAM output flops, and clock
+  slew at four bank output registers.
+- Electromigration of Metal1 rails at peak-window power (1.268 of the bar): the rails join the grid only under
+  the TopMetal1 straps, 60 um apart a rail.
+- Trunk rule on 157 of 441 trunk nets: the router still leaves default-width Metal2 on clock nets held to Metal3
+  to Metal5 at global route.
+- Utilization 54.11% after routing against 53%.
+- Release 1.0 (a clean-checkout `make signoff` and `--release` run, tag `v1.0`) waits for a closing run.
+- The kit's extra DRC rule sets have not run since route-1, where none of the six sets found a marker.
 - Four control mutants survive (three in this run's draw). They are listed in `doc/verification.rst`.
 
 ## Tools
@@ -120,8 +127,10 @@ placed database, and the floorplan check with its fault case. It takes about 9 m
 | `make model-test` | the model's hand-worked checks |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | flow stages, each saved under `build/cta/` and redone when the content of its inputs changes |
 | `make eco` | repair on the extracted routed block and route it again (`5_3_eco.odb`), which `final` reads |
-| `make check-floorplan`, `check-scan` | hold the placed block to the floorplan and scan targets |
+| `make check-floorplan`, `check-scan` | hold the placed block to the floorplan and scan targets, each with a `-fault` target |
 | `make scan-shift`, `grid-em`, `trunk-rule`, `clock-util`, `reset-sim` | the own checks, each with a `-fault` target that must see it fail (`reset-sim` aside) |
+| `make peak-power` | workload and peak-window power on the final netlist, which `grid-em` scales the grid currents by |
+| `make views-check` | read every hand-off view back (LEF and Liberty with a small top, GDS against LEF, pin order) |
 | `make own-checks` | every own check and its fault case |
 | `make layout-image`, `congestion-map` | pictures of the placed block and of the global route's congestion |
 | `scripts/run_bench.sh [TEST]` | quick Verilator runs of the bench |
