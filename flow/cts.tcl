@@ -25,10 +25,14 @@ foreach inst [$block getInsts] {
 # builder's branches are binary, so insertion grows by a buffer for every halving and for every segment
 # between buffers. With buf_8 drivers every 100 um the registers sat 3.9 ns behind the clock port and the gated
 # trees ran up to 19 levels deep. buf_16 drivers every 300 um took that to 3.0 ns (runs/cts-2). Non-default
-# rules go on after timing repair, which can fail on nets that carry them.
+# rules go on after timing repair, which can fail on nets that carry them. Left to choose, the builder drove
+# every leaf cluster with a buf_16 as well, and pairs of them on one rail put the Metal1 rails beside them over
+# the electromigration bar (route-4). A leaf drives 8 pins within 60 um, which a buf_8 does within the slew
+# limit at half the current and area.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer sg13g2_buf_8 \
     -distance_between_buffers 300 -apply_ndr none -repair_clock_nets
 
 # The SRAM clock pins are still open, so the constraints are read again only once they are back.

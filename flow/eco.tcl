@@ -44,8 +44,12 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Fill leaves so that new and larger cells find room. Slew and capacitance first, then setup, then hold with a
 # margin that covers the difference between this extraction and sign-off's.
+# A net that repair creates is judged on a wire load model, which sees a few femtofarads where the route may
+# cross the block, and a buf_1 so chosen left 2.49 ns of slew at two SRAM BIST address pins (route-4). New
+# buffers here are therefore buf_4 at least.
 remove_fillers
 global_route -start_incremental
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_electrical
 repair_timing -setup -setup_margin 0.05
 remove_buffer_chains

@@ -10,9 +10,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 # LAYER ADJUSTMENTS
 # Metal2 carries most cell pin access and Metal3 the short links between rows, so global routing leaves more of
 # their tracks to the detailed router. This took detailed routing on this kit under half the time of a flat
-# reduction.
+# reduction. Metal3 keeps 0.35, not 0.5: at 0.5 it was the one full layer (51% of its derated tracks against
+# 13% on Metal4), and channel K's overflow sent nets of the filter round the macro rows (route-4).
 set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

@@ -24,6 +24,12 @@ foreach {gate bank} {u_gate0.u_macro u_bank4.u_macro u_gate1.u_macro u_bank5.u_m
 # GLOBAL PLACEMENT
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside the pin, so that the block's port timing does not
+# depend on where the logic behind it was placed. Clock ports and the inputs held by case analysis are left
+# out by the command, and test_mode and scan_en get their trees from repair.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
 # TIE CELLS
 # Synthesis leaves one tie-high cell for the reset pins of every flop without a reset. Each pin now gets a tie
 # cell of its own beside it.
