@@ -119,15 +119,36 @@ proc output_net {inst} {
     return [$q getNet]
 }
 
+# A hop longer than 100 um gets a buffer beside the flop that drives it. The functional net then carries the
+# buffer's input, not the hop's wire: an unbuffered 830 um hop put 391 fF on a divider register's critical net
+# (route-5 global route), and 31 hops are longer than 400 um.
+set hop_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set hop_buffers 0
 set chain_file [open $build/scan_chains.txt w]
 set chain 0
 foreach members $chains {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_inst ""
     foreach inst $members {
         set scan_input [$inst findITerm SCD]
         $scan_input disconnect
+        if {$previous_inst ne ""} {
+            lassign [centre $previous_inst] from_x from_y
+            lassign [centre $inst] to_x to_y
+            if {abs($to_x - $from_x) + abs($to_y - $from_y) > $hop_reach} {
+                set hop_buffer [odb::dbInst_create $block $buffer_master "scan_hop_buffer_$hop_buffers"]
+                set hop_net [odb::dbNet_create $block "scan_hop_$hop_buffers"]
+                [$hop_buffer findITerm A] connect $previous
+                [$hop_buffer findITerm X] connect $hop_net
+                $hop_buffer setLocation $from_x $from_y
+                $hop_buffer setPlacementStatus PLACED
+                set previous $hop_net
+                incr hop_buffers
+            }
+        }
         $scan_input connect $previous
         set previous [output_net $inst]
+        set previous_inst $inst
     }
 
     set port [$block findBTerm "scan_out\[$chain\]"]
@@ -153,6 +174,7 @@ foreach members $chains {
     incr chain
 }
 close $chain_file
+puts "FLOW scan hops buffered: $hop_buffers"
 
 # A tie cell left without a load goes with its net.
 foreach net [$block getNets] {
