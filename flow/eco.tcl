@@ -23,8 +23,15 @@ set_thread_count 8
 # The first repair reads the same extraction as the final stage and sign-off, not estimates, since the routes
 # round the macro rows are far longer than the placer's Steiner trees. flow/extract.tcl wrote it. Nets that
 # repair changes have no extraction and get wire load models (EST-0027): setting placement estimates first
-# stops repair with EST-0104.
-read_spef $build/5_3_eco_routed.spef
+# stops repair with EST-0104. Sign-off times the slow corner with 1.12 times the extracted capacitance and the
+# fast corner with 0.88 times it, and the ECO reads the same: on nominal capacitance a weak MBIST gate's path
+# read 0.47 ns better than at sign-off (route-5).
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $build/5_3_eco_routed_$corner.spef
+    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $build/5_3_eco_routed.spef > $spef
+    if {[catch {exec grep -m 1 -x -q "\\*C_UNIT $scale PF" $spef}]} { error "$build/5_3_eco_routed.spef has no *C_UNIT 1 PF" }
+    read_spef -corner $corner $spef
+}
 
 foreach corner {slow fast} {
     puts [format "FLOW before ECO %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, hold TNS %.3f ns" $corner \

@@ -19,7 +19,12 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/6_final.v
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $build/6_final_$corner.spef
+    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $build/6_final.spef > $spef
+    if {[catch {exec grep -m 1 -x -q "\\*C_UNIT $scale PF" $spef}]} { error "$build/6_final.spef has no *C_UNIT 1 PF" }
+    read_spef -corner $corner $spef
+}
 report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build/final_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $build/final_timing.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 >> $build/final_timing.rpt
