@@ -70,7 +70,9 @@ The bench runs are described in :doc:`verification`.
      - CFAR moves to the west region, channel heights 270, 120 and 255 um for D, G and K.
      - Placed density of each channel in run place-3 (``runs/place-3``), 34 to 39%. Run route-4
        (``runs/route-4``): channel K 48.7%, D 42.5%, west region 42.3% at placement. Its global route needed
-       45 extra congestion iterations and sent some filter nets round the macro rows (open).
+       45 extra congestion iterations and sent some filter nets round the macro rows. Run route-5
+       (``runs/route-5``), with more of Metal3 left to global routing: 14 extra iterations, no overflow, and 4%
+       less wire.
    * - 9
      - SRAM inputs need 0.8 to 1.05 ns of hold at the slow corner against a flop's 0.3 to 0.4 ns
        clock-to-output. With balanced clocks about 1,800 inputs each needed a delay cell.
@@ -79,22 +81,22 @@ The bench runs are described in :doc:`verification`.
        high.
      - Run cts-1 (``runs/cts-1``): SRAM clocks 0.55 to 0.83 ns ahead, hold met at slow and fast with 123 hold
        cells at SRAM inputs. Run route-2 (``runs/route-2``): six SRAMs 0.71 to 0.84 ns ahead, the two row and two
-       list SRAMs and banks 1 and 5 0.11 to 0.60 ns ahead. Run route-4 (``runs/route-4``): hold met at slow and
-       fast at sign-off with 69 hold cells at SRAM inputs after the tree, and every SRAM's lead inside the window
-       that its pins' slacks allow (``make clock-util``).
+       list SRAMs and banks 1 and 5 0.11 to 0.60 ns ahead. Run route-5 (``runs/route-5``): hold met at slow and
+       fast at sign-off (+0.057 ns) with 83 hold cells at SRAM inputs after the tree, and every SRAM's lead
+       inside the window that its pins' slacks allow (``make clock-util``).
    * - 10
      - The VDDARRAY! band of bank4 and bank5 fell between two Metal5 VDD straps, leaving their arrays
        unsupplied.
      - serious
      - A Metal5 macro grid for each SRAM, placed by instance, with a VDD strap over its VDDARRAY! band.
-     - Sign-off checks ``macros`` and ``grid`` pass on run route-4 (``runs/route-4``), as on route-1 to route-3.
+     - Sign-off checks ``macros`` and ``grid`` pass on run route-5 (``runs/route-5``), as on route-1 to route-4.
    * - 11
      - Peak power was planned at 100 mW, but the SRAM datasheets alone give 93 mW. Metal5 beside the north taps
        crossed the electromigration bar at 113 mW.
      - serious
      - Peak power planned at 160 mW. Metal5 straps within 120 um of each tap are 8 um wide.
-     - ``make grid-em`` on run route-4 at peak-window power (134.87 mW, ``runs/route-4-grid.txt``): Metal5 and
-       TopMetal1 pass, 29 Metal1 rail segments exceed the bar, worst 1.268 of it (open).
+     - ``make grid-em`` on run route-5 at peak-window power (120.99 mW, ``runs/route-5-grid.txt``): Metal5 and
+       TopMetal1 pass, 9 VDD Metal1 rail segments exceed the bar, worst 1.092 of it (open).
    * - 12
      - An ego-speed write during a map changed the mover test partway through the map, at a cycle that
        depended on the asynchronous write.

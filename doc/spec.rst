@@ -426,7 +426,7 @@ clock gate open. ``scan_en`` selects the scan path of the mux-D flops. Both are 
 The flops are stitched by placement into eight scan chains, each from its ``scan_in`` port to the
 ``scan_out`` port of the same index. Chain 7 holds the ``pclk`` flops and no others. The ``clk`` flops are shared
 over chains 0 to 6, whose lengths must differ by at most one flop. There is no other limit on a chain's length.
-The 7,912 ``clk`` flops of route-3 give chains of 1,130 or 1,131 flops, which shift in about 45 us at 25 MHz.
+The 7,912 ``clk`` flops of route-5 give chains of 1,130 or 1,131 flops, which shift in about 45 us at 25 MHz.
 
 Clock gating
 ------------

@@ -104,19 +104,19 @@ streamer. It did not run with ``test_mode`` high, and ``alert_crit`` stayed low 
 Layout level
 ------------
 
-The full sign-off runs of route-1, route-2 and route-3 ran all twelve bench runs on the synthesized and the final netlists from
+The full sign-off runs of route-1 to route-5 ran all twelve bench runs on the synthesized and the final netlists from
 three random starts and from all ones (``gatesim``, 24 of 24 pass), so March BIST passes on every SRAM in the
 final netlist, in the ``bist`` and ``bist_mid`` runs. The cells come from Liberty with no delay.
 
 ``make scan-shift`` writes the netlist of a database with OpenROAD, models the cells from Liberty (the clock
 gate by hand), and shifts an independent pseudo-random stream through all eight chains at once with
 ``test_mode`` and ``scan_en`` high, for twice the longest chain plus 64 cycles. Each ``scan_out`` must return
-its ``scan_in`` delayed by exactly the chain's length from the stitching list. It passed on route-1, route-2
-and route-3 with Verilator, which is two-state. The four-state Icarus version (``SCAN_SHIFT_SIMULATOR=icarus``) passed on
+its ``scan_in`` delayed by exactly the chain's length from the stitching list. It passed on route-1 to route-5
+with Verilator, which is two-state. The four-state Icarus version (``SCAN_SHIFT_SIMULATOR=icarus``) passed on
 the clock-tree database of an earlier placement in about four minutes and was not run on the routed blocks.
 ``make scan-shift-fault`` feeds one flop in chain 3 from the flop two places before it, and the check then
 sees that chain one flop short. Only shift is simulated: capture, ``scan_en`` changes and resets under
 ``test_mode`` are not, and no delays are modelled.
 
 The grid, trunk and clock checks (``make grid-em``, ``trunk-rule``, ``clock-util``) read the sign-off run's
-per-segment currents and the routed database. Their latest results are in runs/route-3.
+per-segment currents and the routed database. Their latest results are in runs/route-5.

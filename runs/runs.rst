@@ -28,6 +28,7 @@ route-2  sign-off   53,093  -0.742  -27.17    -0.075     0        0        2,053
 route-3  sign-off   53,093  -0.623  -19.75    +0.064     0        0        2,055,890    :doc:`route-3`
 eco-2    ECO        53,093  -4.178  -173.30   -0.116     0        not run  not read     :doc:`eco-2`
 route-4  sign-off   53,093  -1.151  -26.97    +0.072     0        0        2,117,059    :doc:`route-4`
+route-5  sign-off   53,093  -0.605  -0.61     +0.057     0        0        2,090,868    :doc:`route-5`
 ======== ========== ======= ======= ========= ========== ======== ======== ============ ===================
 
 Cells are synthesized cells before scan and repair. Area is the placed area of cells and macros, against a core of
@@ -40,7 +41,7 @@ the worst hold or removal slack at fast. Its DRC figure is the count of markers 
 eco-1 gives the flow's own extraction after the ECO on a copy of route-1, and grt-4 the figures after a second
 full global route, which was rejected. route-2 and route-3 give their sign-off runs' figures, as route-1 does.
 route-3 meets hold but misses recovery by 0.454 ns at the slow corner. eco-2 gives the fresh global route of
-its rejected second ECO round. route-4 meets hold and recovery. The clock-tree trials of runs/cts-2 and the
+its rejected second ECO round. route-4 meets hold and recovery. route-5 is release 1.0 (``runs/release-1.0``). The clock-tree trials of runs/cts-2 and the
 estimate study of runs/corr-1 are not flow runs and have no row.
 
 .. toctree::
@@ -62,3 +63,5 @@ estimate study of runs/corr-1 are not flow runs and have no row.
    cts-2
    eco-2
    route-4
+   route-5
+   release-1.0

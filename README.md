@@ -7,49 +7,52 @@ targets with a 24-bit fixed-point Kalman filter. It sends the confirmed tracks o
 and critical alerts for targets about to cross the vehicle's path. It is one flat block in IHP SG13G2 at
 137.5 MHz with 12 SRAMs and memory BIST over APB.
 
-![Routed block](doc/images/cta_routed.png)
+![Routed block, release 1.0](doc/images/cta_routed.png)
 
-The picture shows run route-2: the six macro rows (blue) in two columns, with the 200 um street between them
-and a 100 um gap at the east edge, the west region beside the DSP edge, and the signal and supply wiring on
-Metal2 to Metal5. The congestion map of its global route is `doc/images/cta_congestion_grt.png`.
+The picture shows release 1.0: the six macro rows (blue) in two columns, with the 200 um street between them and
+a 100 um gap at the east edge, the west region beside the DSP edge, and the signal wiring on Metal2 to Metal5. The
+congestion map of its global route is `doc/images/cta_congestion_grt.png`.
 
-## Targets and results
+## Release 1.0
 
-The design is **not signed off**. The block is routed to GDS and the whole sign-off has run in both modes at
-every corner. Setup, electrical limits and clock slew are still missed, and so are four of the project's own
-checks, with the figures below. The flow is that of commit d5b9d27 (the RTL and synthesis are unchanged since
-route-2), and the figures come from its run route-4 on this machine (`runs/route-4.rst`), with the kit's extra
-DRC rule sets left out as a release leaves them out. Release 1.0 has not been made.
+Release 1.0 is tag `v1.0`, commit 7018950. It was built and judged by run route-5, a clean checkout's
+`make signoff` with an empty build folder (`runs/release-1.0.rst`, `runs/route-5.rst`).
 
-| Target | Limit | Measured | Source |
+The block is **not signed off**. Sign-off ended `SIGNOFF OPEN` with 26 checks passed and setup, electrical
+limits and clock slew open, and three of the project's own checks fail. Every open item stands in
+`signoff/pending` with its figure and cause, and is listed under Status below. The kit's extra DRC rule sets
+were not run. Every figure in the table comes from run route-5 at commit 7018950.
+
+| Target | Limit | Measured in route-5 (commit 7018950) | Source |
 |---|---|---|---|
 | Bench on RTL, 12 runs | all pass | all pass | sign-off `bench` |
 | Tracking cycles a frame (workload) | at most 32,768 | 21,717 | `bench_track_cycles` |
 | Ingress stall cycles (workload) | 0 | 0 | `bench_ingress_stall_cycles` |
-| Line and branch coverage | 90% each | 99.0% and 95.4% | sign-off `coverage`, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | passes; 30 of 30 and 16 of 20 in the draw of doc/verification.rst | sign-off `mutants`, in CI |
+| Line and branch coverage | 90% each | 99.0% and 95.4% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 in control | sign-off `mutants` |
 | Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size` |
 | Outline | die at most 4,004,600 um2 | 2,817.60 x 1,421.28 um, 4,004,599 um2 | sign-off `goals` |
-| Global route | no overflow | no overflow | runs/route-4 |
-| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -1.151 ns (37 endpoints, TNS -26.97 ns); hold (+0.072 ns), recovery, removal and pulse width met (pending) | sign-off `slack` |
-| Slew, capacitance, fanout | within limits | 16 pins over slew (MBIST address nets at the macros), 13 over capacitance (worst 775 fF); fanout met (pending) | sign-off `electrical` |
-| Clock slew at typical | at most 150 ps | 324 ps at 4 register clock pins (pending) | sign-off `clocks` |
+| Global route | no overflow | no overflow | `runs/route-5.rst` |
+| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -0.605 ns at 1 endpoint (pending); hold +0.057 ns, recovery +2.949 ns, removal and pulse width met | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | slew 0.93 ns at 5 SRAM data pins, 354 fF at 4 pins, 4 `scan_in` ports unbuffered (pending); fanout met | sign-off `electrical` |
+| Clock slew at typical | at most 150 ps | 241 ps at 2 register clock pins (pending) | sign-off `clocks` |
 | Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
 | March BIST on the final netlist | pass | pass, 24 of 24 gate-level runs | sign-off `gatesim` |
-| Power at typical | none | 80.52 mW workload mean; peak window 134.87 mW, 1.661 times the workload by the project's own measurement (81.20 mW) | sign-off `power`, `make peak-power` |
-| Static IR drop at peak | 1.6% | 0.906% (VDD), from the sign-off run scaled to the peak window | `make grid-em`, runs/route-4-grid.txt |
-| Static IR drop at 1.25 times peak | 2% | 1.133% (VDD) | `make grid-em` |
-| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | 29 Metal1 rail segments over, worst 1.268 of the bar (pending) | `make grid-em` |
+| Power at typical | none | 72.27 mW workload mean; peak window 120.99 mW, 1.6605 times the workload by the project's own measurement (72.86 mW) | sign-off `power`, `make peak-power` |
+| Static IR drop at peak | 1.6% | 0.806% VDD, 0.915% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-5-grid.txt` |
+| Static IR drop at 1.25 times peak | 2% | 1.008% VDD, 1.143% VSS (estimate) | `make grid-em` |
+| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | 9 VDD Metal1 rail segments over, worst 1.092 of the bar (pending, estimate) | `make grid-em` |
 | Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | clean (main rules; extra rule sets not run) | sign-off `drc`, `lvs` |
-| Clock trunk rule | double width and spacing | 157 of 441 trunk nets with default-width Metal2 (pending) | `make trunk-rule` |
-| SRAM clock lead | inside the window its pins allow | all 12 inside, leads 0.04 to 0.65 ns | `make clock-util` |
-| Utilization after routing | 53% | 54.11% (pending) | `make clock-util` |
-| Clock skew, register arrival spread at slow | no limit given | clk 1.096 ns | `make clock-util` |
+| Clock trunk rule | double width and spacing | 117 of 442 trunk nets with default-width Metal2 (pending) | `make trunk-rule` |
+| SRAM clock lead | inside the window its pins allow | all 12 inside, leads -0.078 to 0.596 ns at slow | `make clock-util` |
+| Utilization after routing | 53% | 53.44% (pending) | `make clock-util` |
+| Clock skew, register arrival spread at slow | no limit given | clk 1.128 ns, pclk 0.035 ns | `make clock-util` |
 | Scan: 8 chains, pclk alone, clk chains within one flop | met | 1,130 or 1,131 flops in chains 0 to 6, 77 pclk flops in chain 7 | `make check-scan` |
 | Scan shift through every chain | pass | pass on the final netlist | `make scan-shift` |
-| West pin order, floorplan, keep-outs | as doc/integration.rst | pass | `make check-floorplan`, in CI |
-| No control output unknown after reset (four-state, Icarus) | none unknown | none unknown | `make reset-sim`, in CI |
+| West pin order, floorplan, keep-outs | as doc/integration.rst | pass | `make check-floorplan`, `make views-check` |
+| No control output unknown after reset (four-state, Icarus) | none unknown | none unknown | `make reset-sim` |
+| Hand-off views | built and read back | GDS, LEF, Liberty, netlists, SPEF and SDC built; `make views-check` passes | `make views`, `make views-check` |
 
 No `MULTS` setting comes within 15% of the planned 31,000 instances: the tracker needs seven multipliers (six
 in the search for one Mahalanobis test a cycle, one in the filter) and about 10,500 cells of filter control.
@@ -80,29 +83,30 @@ Closed:
   above their bars, coverage and mutants in CI.
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), and the hand-off views with their reading checks
-  (`make views`, `make views-check`, run on route-3's database).
-- Full sign-off runs in both modes at every corner (route-1 to route-4, `runs/signoff.csv` from route-4).
+  (`make views`, `make views-check`, on route-5).
+- Full sign-off runs in both modes at every corner (route-1 to route-5, `runs/signoff.csv` from route-5).
   Gate-level BIST, equivalence to synthesis and to the RTL, DRC, LVS, routing, antennas, static IR drop, power,
   crossings and constraints pass, and so do hold, recovery and removal.
 - Scan chains to the corrected rule, SRAM clock leads inside their derived windows, scan shift, pin order and
   floorplan, four-state reset, and the peak-window power measurement, each with a case that must fail.
+- Release 1.0 (tag `v1.0`, run route-5), recorded in `runs/release-1.0.rst` with the `--release` run.
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
-Open, each in `signoff/pending` with its figure and cause (runs/route-4):
-- Setup -1.151 ns in the filter. Its worst path starts at a flop whose net the global route sent round the macro
-  rows (775 fF). The global route needs 45 extra congestion iterations to clear channel K, and the detours that
-  its last incremental route makes go unrepaired. The ECO's second round on a fresh global route was tried and
-  dropped (runs/eco-2).
-- Slew on the MBIST address nets at the macros, capacitance on that flop and some SRAM output flops, and clock
-  slew at four bank output registers.
-- Electromigration of Metal1 rails at peak-window power (1.268 of the bar): the rails join the grid only under
-  the TopMetal1 straps, 60 um apart a rail.
-- Trunk rule on 157 of 441 trunk nets: the router still leaves default-width Metal2 on clock nets held to Metal3
-  to Metal5 at global route.
-- Utilization 54.11% after routing against 53%.
-- Release 1.0 (a clean-checkout `make signoff` and `--release` run, tag `v1.0`) waits for a closing run.
+Open in release 1.0, each in `signoff/pending` with its figure and cause (`runs/route-5.rst`):
+- Setup -0.605 ns at one endpoint inside the MBIST, through a `nand4_1` and a `nand3_1` on about 100 fF each.
+  The ECO judged it on nominal capacitance, where sign-off takes 1.12 times it at slow. The flow reads the
+  same scaling from commit 5191e3c on, after the release.
+- Slew of 0.93 ns at two SRAM data inputs, 354 fF at a bank output register, and four `scan_in` ports joined to
+  their first flops without a buffer, because scan stitching runs after the port buffers are placed.
+- Clock slew of 241 ps at two bank output registers on the track memory gate's tree.
+- Electromigration at peak-window power: 9 VDD Metal1 rail segments over the bar, worst 1.092, each beside a
+  pair of `sg13g2_buf_16` clock buffers on one rail. The rails join the grid only under the TopMetal1 straps.
+- Trunk rule on 117 of 442 trunk nets: default-width Metal2 stubs of up to 2.7 um between a trunk buffer's pin
+  and its first via, longer than the taper that the check allows.
+- Utilization 53.44% after routing against 53%, mostly from the buffers that repair adds for the kit's fanout
+  limit of 8.
 - The kit's extra DRC rule sets have not run since route-1, where none of the six sets found a marker.
-- Four control mutants survive (three in this run's draw). They are listed in `doc/verification.rst`.
+- Four control mutants survive. They are listed in `doc/verification.rst`.
 
 ## Tools
 
