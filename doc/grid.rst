@@ -6,19 +6,20 @@ rails of the cells and the Metal4 supply stripes of the twelve SRAMs. TopMetal1 
 Metal5 straps east to west, and every rail joins the TopMetal1 straps of its net through a stack of vias. The
 grid is built by ``flow/pdn.tcl``. TopMetal2 is left to the chip, which joins the taps from above.
 
-Every figure below names its run. Route-3 is the best routed database so far (its record is in ``runs/``), and
-the grid figures come from its sign-off run, which ended ``SIGNOFF OPEN``. The sign-off power and the static IR
-solution are at the typical corner, where the SRAM power rests on the kit's Liberty tables and the SRAMs are
+Every figure below names its run. Route-5, built from a clean checkout of commit 7018950, is release 1.0 of the
+block (its record is in ``runs/``). The grid figures come from its sign-off run, which ended ``SIGNOFF OPEN``, and
+from ``make grid-em`` and ``make peak-power`` on the same database. The sign-off power and the static IR solution
+are at the typical corner, where the SRAM power rests on the kit's typical Liberty tables and the SRAMs are
 abstracts in the IR solution, so every current, drop and EM figure here is an estimate.
 
 Straps
 ------
 
-The widths and pitches are those of ``flow/pdn.tcl``. The counts and lengths were read from the route-3
+The widths and pitches are those of ``flow/pdn.tcl``. The counts and lengths were read from the final route-5
 database.
 
 ========= ========= ======== ================== ============================================================
-Layer     Direction Width    Pitch per rail     Use (route-3 count and length per rail)
+Layer     Direction Width    Pitch per rail     Use (route-5 count and length per rail)
 ========= ========= ======== ================== ============================================================
 Metal1    east-west 0.44 um  7.56 um (2 rows)   followpins on every row, VDD and VSS alternating (339 VDD and
                                                 338 VSS segments, 398 and 402 mm)
@@ -36,7 +37,7 @@ TopMetal1 north-    14 um    60 um              VDD and VSS 30 um apart, from th
 The 4 um Metal5 length is 126 mm on VDD and 123 mm on VSS, core and macro straps together.
 
 ======================= ================================================================ ============= =============
-Connection              Form                                                             VDD (route-3) VSS (route-3)
+Connection              Form                                                             VDD (route-5) VSS (route-5)
 ======================= ================================================================ ============= =============
 rail to TopMetal1       stack four cuts wide where a rail crosses a TopMetal1 strap of    6,478         6,716
                         its net (Via1, Via2, Via3 each)
@@ -46,14 +47,15 @@ Metal5 to TopMetal1     array of 4 x 16 TopVia1 cuts where a core strap crosses 
 Metal4 to Metal5        SRAM stripes to their macro grid, and the stacks' Via4            8,510         8,668
 ======================= ================================================================ ============= =============
 
-The counts are via instances, each of several cuts.
+The counts are via instances, each of several cuts. ``make grid-em`` finds the same counts in the sign-off IR
+tables.
 
 Taps
 ----
 
 Each tap is a 14 um square TopMetal1 pin at the end of a strap, on the die edge. The positions follow the
 specification: on the north edge at 1/6, 1/2 and 5/6 of the width and on the south edge at 1/3 and 2/3, each on
-the VDD strap nearest that point with the VSS strap beside it. The boxes are those of the LEF view of route-3.
+the VDD strap nearest that point with the VSS strap beside it. The boxes are those of the LEF view of route-5.
 
 ===== ======== ================================= =================================
 Edge  Position VDD pin (um)                      VSS pin (um)
@@ -65,23 +67,30 @@ south 1/3      941.08 0 955.08 14                971.08 0 985.08 14
 south 2/3      1901.08 0 1915.08 14              1931.08 0 1945.08 14
 ===== ======== ================================= =================================
 
-Sign-off solves the static drop with the taps as ideal sources. The current through each tap below is the sum
-over every grid branch with exactly one end on that tap, from route-3's sign-off IR tables at the workload power,
-printed by ``make views-taps``. The ten sums equal the rails' current of 58.22 mA each.
+Sign-off solves the static drop with the taps as ideal sources. The current through each tap is the sum over
+every grid branch with exactly one end on that tap, from route-5's sign-off IR tables at the workload power
+(72.27 mW), printed by ``make views-taps``. The ten sums equal the rails' current of 60.23 mA each. The peak
+currents were not solved for. They are the workload currents times the ratio of peak to workload power, 1.6605
+(see Power below).
 
-===== ======== ============ ============
-Edge  Position VDD          VSS
-===== ======== ============ ============
-north 1/6      16.34 mA     16.00 mA
-north 1/2      13.04 mA     13.27 mA
-north 5/6      9.82 mA      9.01 mA
-south 1/3      11.75 mA     11.00 mA
-south 2/3      7.27 mA      8.94 mA
-===== ======== ============ ============
+===== ======== ============ ============ ============ ============
+Edge  Position VDD workload VDD peak     VSS workload VSS peak
+===== ======== ============ ============ ============ ============
+north 1/6      16.88 mA     28.03 mA     16.55 mA     27.48 mA
+north 1/2      13.52 mA     22.45 mA     13.73 mA     22.80 mA
+north 5/6      10.16 mA     16.87 mA     9.34 mA      15.51 mA
+south 1/3      12.15 mA     20.17 mA     11.36 mA     18.86 mA
+south 2/3      7.51 mA      12.47 mA     9.25 mA      15.36 mA
+total          60.23 mA     100.01 mA    60.23 mA     100.01 mA
+===== ======== ============ ============ ============ ============
 
 The north tap at 1/6 carries the most, 28% of its rail, since it sits over the west region, where the APB,
 registers, BIST, ingress and CFAR logic are placed. The south tap at 2/3 sits at the east side of the street,
-next to ``u_row1``, and carries the least.
+next to ``u_row1``, and carries the least (12.5% of VDD and 15.4% of VSS).
+
+A tap has no bar of its own. The branches that leave it are judged with every other segment and via under
+Electromigration below, and all of them pass at peak. At the TopMetal1 bar of 5.25 mA/um a 14 um pin carries
+73.5 mA, so the largest tap current at peak, 28.03 mA, is 38% of it.
 
 Power
 -----
@@ -89,64 +98,72 @@ Power
 ================================ ========================================== ==========================
 Figure                           Value                                      Run
 ================================ ========================================== ==========================
-workload power                   69.87 mW at typical, the mean over the     route-3 sign-off
+workload power                   72.27 mW at typical, the mean over the     route-5 sign-off
                                  workload run (SRAMs 7.01 mW of it)
-workload power, own measurement  81.20 mW at typical (sign-off 80.52 mW)     route-4, ``make peak-power``
-peak-window power                134.87 mW at typical, map 3's ingress      route-4, ``make peak-power``
-                                 while map 2 is tracked
-ratio of peak to workload power  1.661                                      route-4, ``make peak-power``
+workload power, own measurement  72.86 mW at typical                        route-5, ``make peak-power``
+peak-window power                120.99 mW at typical, map 3's ingress      route-5, ``make peak-power``
+                                 while map 2 is tracked (``clk`` cycles
+                                 98,437 to 119,882)
+ratio of peak to workload power  1.6605                                     route-5, ``make peak-power``
 ================================ ========================================== ==========================
 
 The grid is judged at peak power, the mean over the peak window alone: the ingress of one map while the previous
-map's 64 tracks and 256 detections are tracked. Both powers come from the same final netlist, parasitics and
-corner, so each current, drop and EM ratio at peak is the workload figure times their ratio. The route-3 figures
-below are at route-3's workload power. Route-4 at peak gives a static drop of 0.906% on VDD (1.133% at 1.25 times
-peak) and puts 29 Metal1 rail segments over the EM bar, worst 1.268 of it at (397.7, 771.1) um
-(``runs/route-4-grid.txt``). These are estimates, since they rest on the SRAMs' typical-only abstracts.
+map's 64 tracks and 256 detections are tracked. Both of the project's own powers come from the same final netlist,
+parasitics and corner, so ``make grid-em`` takes each current, drop and EM ratio at peak as the sign-off figure at
+the workload power times their ratio. Because the ratio is applied to the sign-off power, the peak figures in these
+notes stand for 120.0 mW, 0.8% below the measured window. They are estimates, since they rest on the SRAMs'
+typical-only models.
 
 Static drop
 -----------
 
-================== ================ ================ ============================ ============================
-Rail               Route-3 at the   Route-3 at 1.25  At peak                      At 1.25 times peak
-                   workload power   times workload
-================== ================ ================ ============================ ============================
-VDD                0.471% (5.66 mV) 0.589%           0.471% times the ratio, to   0.589% times the ratio, to
-                                                     be filled from the final run be filled from the final run
-VSS                0.526% (6.32 mV) 0.658%           0.526% times the ratio, to   0.658% times the ratio, to
-                                                     be filled from the final run be filled from the final run
-bar                1.6%             2%               1.6%                         2%
-================== ================ ================ ============================ ============================
+================== ================ ================= ==================
+Rail               Route-5 at the   Route-5 at peak   Route-5 at 1.25
+                   workload power                     times peak
+================== ================ ================= ==================
+VDD                0.486% (5.83 mV) 0.806% (9.68 mV)  1.008%
+VSS                0.551% (6.61 mV) 0.915% (10.98 mV) 1.143%
+bar                1.6%             1.6%              2%
+================== ================ ================= ==================
 
-The worst drop on VDD is at ``fanout38252`` (12.45, 158.59) and on VSS at a CFAR register (53.25, 162.68), both
-in the south-west corner, far from every tap. The VSS figure reaches its bar at a ratio of 3.04. This drop is the
-block's own, from its taps to its cells. The chip's drop to the taps adds to it.
+Both rails meet their bars. The worst drop on VDD is at the leaf clock buffer ``clkbuf_leaf_11`` of the CFAR
+window gate (34.04, 188.55) and on VSS at ``clkbuf_leaf_6`` of the same gate (97.88, 140.16), both in the
+south-west corner, far from every tap. The VSS figure would reach its bar at a ratio of peak to workload power of
+2.90. This drop is the block's own, from its taps to its cells. The chip's drop to the taps adds to it.
 
 Electromigration
 ----------------
 
 Every segment and via is held at peak power to 35% of its DC current limit in the kit's technology LEF (70% of
-the limit, derated by half for 15 years at 125 C junction). A ratio of 1 is that bar. The figures are route-3's
-at the workload power, from ``make grid-em`` (``runs/route-3-grid.txt`` keeps the worst ten of each rail).
+the limit, derated by half for 15 years at 125 C junction). A ratio of 1 is that bar. The figures are route-5's
+at peak, from ``make grid-em``, whose report excerpt, with the worst ten of each rail, is kept as
+``runs/route-5-grid.txt``.
 
 ========= ================ ================ ================================ ================================
 Layer     LEF DC limit     Bar (35%)        VDD worst ratio and place (um)   VSS worst ratio and place (um)
 ========= ================ ================ ================================ ================================
-Metal1    1 mA/um          0.350 mA/um      0.658 at (286.36, 158.76)        0.680 at (311.69, 162.54)
-Via1      0.4 mA a cut     0.140 mA a cut   0.117 at (1908.08, 166.32)       0.112 at (1938.08, 162.54)
-Via2      0.4 mA a cut     0.140 mA a cut   0.117 at (1908.08, 166.32)       0.112 at (1938.08, 162.54)
-Via3      0.4 mA a cut     0.140 mA a cut   0.117 at (1908.08, 166.32)       0.112 at (1938.08, 162.54)
-Metal4    2 mA/um          0.700 mA/um      0.042 at (1714.47, 47.11)        0.319 at (1940.08, 62.11)
-Via4      0.4 mA a cut     0.140 mA a cut   0.205 at (1424.97, 1394.81)      0.163 at (1453.08, 1379.81)
-Metal5    2 mA/um          0.700 mA/um      0.401 at (414.38 to 461.78,      0.412 at (468.08, 1387.26)
+Metal1    1 mA/um          0.350 mA/um      1.092 at (337.91, 687.96),       0.986 at (377.30, 699.30)
+                                            9 segments over
+Via1      0.4 mA a cut     0.140 mA a cut   0.193 at (1548.08, 498.96)       0.171 at (498.08, 1394.82)
+Via2      0.4 mA a cut     0.140 mA a cut   0.193 at (1548.08, 498.96)       0.171 at (498.08, 1394.82)
+Via3      0.4 mA a cut     0.140 mA a cut   0.193 at (1548.08, 498.96)       0.171 at (498.08, 1394.82)
+Metal4    2 mA/um          0.700 mA/um      0.070 at (1714.47, 47.11)        0.549 at (1940.08, 62.11)
+Via4      0.4 mA a cut     0.140 mA a cut   0.353 at (1424.97, 1394.81)      0.280 at (1453.08, 1379.81)
+Metal5    2 mA/um          0.700 mA/um      0.689 at (414.38 to 461.78,      0.709 at (468.08, 1387.26)
                                             1407.74)
-TopVia1   1.4 mA a cut     0.490 mA a cut   0.184 at (1428.08, 1394.81)      0.391 at (498.08, 1394.82)
-TopMetal1 15 mA/um         5.25 mA/um       0.177 at (1428.08, 1414.28)      0.218 at (498.08, 1414.28)
+TopVia1   1.4 mA a cut     0.490 mA a cut   0.316 at (1428.08, 1394.81)      0.671 at (498.08, 1394.82)
+TopMetal1 15 mA/um         5.25 mA/um       0.305 at (1428.08, 1414.28)      0.374 at (498.08, 1414.28)
 ========= ================ ================ ================================ ================================
 
-Metal2 and Metal3 carry supply only inside the rail stacks, which are judged as vias. The worst segment of the
-block is a VSS Metal1 rail in the west region, about 160 um above the south edge, at 0.680. The Metal5 and
-TopVia1 maxima sit beside the north taps at 1/6, as the plan expected, and the Metal4 maximum on VSS is a supply
-stripe of ``u_row1`` beside the south tap at 2/3. No segment or via is over its bar at the workload power. The Metal1
-rail reaches its bar at a ratio of peak to workload power of 1.47, which is the first figure to check once the
-peak window is measured.
+Nine VDD Metal1 rail segments are over the bar at peak, so ``make grid-em`` fails on route-5. The worst two, at
+1.092, lie on the rail at y = 687.96 um from x = 337.71 to 339.86 um. Four more, at 1.039 to 1.040, lie on the
+rail at y = 498.96 um from x = 1,663.90 to 1,668.07 um, and three, at 1.008, on the rail at y = 718.20 um from
+x = 389.78 to 392.18 um. Each is within 20 um west of its rail's via stack under a VDD TopMetal1 strap (x =
+348.08, 1,668.08 and 408.08 um), because the rails join the grid only under those straps, 60 um apart on each
+rail. Every VSS segment and every other layer and via passes, the VSS Metal1 rails with the least margin
+(0.986). Route-4 put 29 Metal1 rail segments over the bar at peak, worst 1.268 (``runs/route-4-grid.txt``).
+
+Metal2 and Metal3 carry supply only inside the rail stacks, which are judged as vias. The Metal5 maxima sit
+beside the north taps at 1/6 on both rails, as the plan expected. The TopVia1 maxima sit under the north taps, at
+1/2 on VDD and at 1/6 on VSS, and the Metal4 maximum on VSS is a supply stripe of ``u_row1`` beside the south tap
+at 2/3.

@@ -46,7 +46,7 @@ Pending rows
 ``signoff/pending`` holds six rows, each with its figure and cause from route-5:
 
 - ``cta:slack``: setup -0.605 ns at one endpoint in the MBIST.
-- ``cta:electrical``: slew 0.93 ns at two SRAM data inputs, 354 fF at a bank output register, four ``scan_in``
+- ``cta:electrical``: slew up to 0.93 ns at five SRAM input pins, 354 fF at a bank output register, four ``scan_in``
   ports without a buffer.
 - ``cta:clocks``: clock slew 241 ps at typical at two bank output registers.
 - ``grid_em``: 9 VDD Metal1 rail segments over the EM bar at peak-window power, worst 1.092 (an estimate, on the

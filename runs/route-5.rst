@@ -78,7 +78,8 @@ Causes of what remains
   capacitance while sign-off takes 1.12 times it at the slow corner and 0.88 times it at the fast corner. The flow
   reads the same scaling from commit 5191e3c on. Read that way, route-5's final database gives -0.668 ns at slow
   and +0.021 ns of hold at fast, against sign-off's -0.605 and +0.057 ns.
-- Slew at two SRAM data inputs and capacitance at a bank output register, on nets that the ECO did not change.
+- Slew at five SRAM input pins (four data inputs and ``u_bank5`` ``A_ADDR[4]``) and capacitance at a bank output
+  register. These nets were not examined further in this run.
 - Ports. The four ``scan_in`` ports are joined to their first flops by the scan stitching, which runs after
   ``buffer_ports``.
 - Clock slew. Two bank output registers on the track memory gate's tree, whose registers arrive from 2.82 to

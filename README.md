@@ -34,7 +34,7 @@ were not run. Every figure in the table comes from run route-5 at commit 7018950
 | Outline | die at most 4,004,600 um2 | 2,817.60 x 1,421.28 um, 4,004,599 um2 | sign-off `goals` |
 | Global route | no overflow | no overflow | `runs/route-5.rst` |
 | Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -0.605 ns at 1 endpoint (pending); hold +0.057 ns, recovery +2.949 ns, removal and pulse width met | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | slew 0.93 ns at 5 SRAM data pins, 354 fF at 4 pins, 4 `scan_in` ports unbuffered (pending); fanout met | sign-off `electrical` |
+| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | slew up to 0.93 ns at 5 SRAM input pins, 354 fF at 4 pins, 4 `scan_in` ports unbuffered (pending); fanout met | sign-off `electrical` |
 | Clock slew at typical | at most 150 ps | 241 ps at 2 register clock pins (pending) | sign-off `clocks` |
 | Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
 | March BIST on the final netlist | pass | pass, 24 of 24 gate-level runs | sign-off `gatesim` |
@@ -96,7 +96,7 @@ Open in release 1.0, each in `signoff/pending` with its figure and cause (`runs/
 - Setup -0.605 ns at one endpoint inside the MBIST, through a `nand4_1` and a `nand3_1` on about 100 fF each.
   The ECO judged it on nominal capacitance, where sign-off takes 1.12 times it at slow. The flow reads the
   same scaling from commit 5191e3c on, after the release.
-- Slew of 0.93 ns at two SRAM data inputs, 354 fF at a bank output register, and four `scan_in` ports joined to
+- Slew up to 0.93 ns at five SRAM input pins (four data inputs and an address), 354 fF at a bank output register, and four `scan_in` ports joined to
   their first flops without a buffer, because scan stitching runs after the port buffers are placed.
 - Clock slew of 241 ps at two bank output registers on the track memory gate's tree.
 - Electromigration at peak-window power: 9 VDD Metal1 rail segments over the bar, worst 1.092, each beside a
