@@ -84,7 +84,7 @@ Closed:
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), and the hand-off views with their reading checks
   (`make views`, `make views-check`, on route-5).
-- Full sign-off runs in both modes at every corner (route-1 to route-5, `runs/signoff.csv` from route-5).
+- Full sign-off runs in both modes at every corner (route-1 to route-6, `runs/signoff.csv` from route-6).
   Gate-level BIST, equivalence to synthesis and to the RTL, DRC, LVS, routing, antennas, static IR drop, power,
   crossings and constraints pass, and so do hold, recovery and removal.
 - Scan chains to the corrected rule, SRAM clock leads inside their derived windows, scan shift, pin order and
@@ -92,7 +92,7 @@ Closed:
 - Release 1.0 (tag `v1.0`, run route-5), recorded in `runs/release-1.0.rst` with the `--release` run.
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
-Open in release 1.0, each in `signoff/pending` with its figure and cause (`runs/route-5.rst`):
+Open in release 1.0, with its figure and cause (`runs/route-5.rst`):
 - Setup -0.605 ns at one endpoint inside the MBIST, through a `nand4_1` and a `nand3_1` on about 100 fF each.
   The ECO judged it on nominal capacitance, where sign-off takes 1.12 times it at slow. The flow reads the
   same scaling from commit 5191e3c on, after the release.
@@ -107,6 +107,21 @@ Open in release 1.0, each in `signoff/pending` with its figure and cause (`runs/
   limit of 8.
 - The kit's extra DRC rule sets have not run since route-1, where none of the six sets found a marker.
 - Four control mutants survive. They are listed in `doc/verification.rst`.
+
+## After release 1.0
+
+Run route-6 (`runs/route-6.rst`) built the flow of commit 5191e3c, which buffers long scan hops and runs the ECO
+on sign-off's corner capacitance scaling. It is not a release. Its sign-off meets setup (+0.033 ns at slow) and
+hold (+0.036 ns at fast) in both modes at every corner, so the setup row left `signoff/pending`. The block is
+still **not signed off**. `signoff/pending` now holds route-6's figures:
+
+- Slew up to 0.74 ns at six SRAM data inputs, 67.3 fF on three SRAM data outputs against their 64 fF, and
+  `scan_in[5]` without a buffer.
+- Clock slew of 228 ps at three bank output registers.
+- Electromigration at peak-window power (121.06 mW): 9 VDD Metal1 rail segments over the bar, worst 1.093.
+- Trunk rule on 117 of 442 trunk nets, and utilization 53.52% against 53%.
+- The clock lead of `u_bank0` is 14 ps below its derived window, since its data inputs keep only +0.036 ns of
+  hold at fast.
 
 ## Tools
 
