@@ -119,4 +119,7 @@ sees that chain one flop short. Only shift is simulated: capture, ``scan_en`` ch
 ``test_mode`` are not, and no delays are modelled.
 
 The grid, trunk and clock checks (``make grid-em``, ``trunk-rule``, ``clock-util``) read the sign-off run's
-per-segment currents and the routed database. Their latest results are in runs/route-5.
+per-segment currents and the routed database. Their latest results are in runs/route-5. ``make grid-em`` prints one
+failure line for each of the five worst segments over the bar and one for the rest, and its closing count
+("6 failed" in route-5, where 9 segments are over) counts those lines, not the segments. The verdict is not
+affected.
