@@ -77,24 +77,55 @@ proc arrival {iterm} {
 # pclk) its last level drives up to 8 registers spread over up to 1.2 mm, whose clock slew broke the kit's
 # limit. Every net that drives register clock pins more than 120 um apart (half perimeter) or more than 8 of
 # them is split into a tree of its own (flow/trees.tcl).
+# The builder also hangs a few registers on a branch net whose driver stands far away: three bank output
+# registers 1,000 um from theirs saw 228 ps of clock slew at typical (route-6). Registers more than 200 um from
+# the driver get a leaf buffer at their centre.
 source flow/trees.tcl
 set leaf_tree [dict create prefix clock_split leaf sg13g2_buf_4 upper sg13g2_buf_8 span [expr {120.0 * $dbu}] growth 0 type CLOCK]
+set leaf_reach [expr {200.0 * $dbu}]
+set leaf_master [[ord::get_db] findMaster [dict get $leaf_tree leaf]]
 
 set split_nets 0
+set far_nets 0
 foreach port {clk pclk} {
     foreach net [tree_nets [[$block findBTerm $port] getNet]] {
         set pins [clock_pins $net]
-        if {[llength $pins] < 2} continue
+        if {[llength $pins] < 1} continue
         set centres [lmap iterm $pins { pin_centre $iterm }]
         set xs [lmap centre $centres { lindex $centre 0 }]
         set ys [lmap centre $centres { lindex $centre 1 }]
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {[llength $pins] <= 8 && $span <= [dict get $leaf_tree span]} continue
-        buffer_tree $net $pins $leaf_tree
-        incr split_nets
+        if {[llength $pins] > 8 || $span > [dict get $leaf_tree span]} {
+            buffer_tree $net $pins $leaf_tree
+            incr split_nets
+            continue
+        }
+
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [pin_centre $driver] driver_x driver_y
+        set far 0
+        foreach x $xs y $ys {
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} { set far 1 }
+        }
+        if {!$far} continue
+        set name "clock_split_[incr ::tree_count(clock_split)]"
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set leaf_net [odb::dbNet_create $block "${name}_net"]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf_net
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $buffer setPlacementStatus PLACED
+        incr far_nets
     }
 }
-puts "FLOW leaf split: $split_nets clock nets, $::tree_count(clock_split) buffers"
+puts "FLOW leaf split: $split_nets clock nets, registers far from their driver on $far_nets nets, [expr {[info exists ::tree_count(clock_split)] ? $::tree_count(clock_split) : 0}] buffers"
 
 # FANOUT SPLIT
 # The kit's fanout limit of 8 binds every clock net. The tree builder's root of a small clock can drive more
@@ -203,8 +234,95 @@ foreach gated $gated_nets {
         odb::dbNet_destroy $spine_net
     }
 }
+# RAIL SHARING
+# A clock buffer draws its load's current through the Metal1 rails of its row, and two of them side by side on
+# one rail put that rail over the electromigration bar (route-6: a CFAR window trunk buffer beside a leaf
+# buffer, and a list clock buffer between two delay buffers). A clock buffer that shares a rail with another
+# within 30 um moves two or more rows up or down, where it shares neither rail.
+set row_height [expr {round(3.78 * $dbu)}]
+set core [$block getCoreArea]
+set rows [expr {[$core dy] / $row_height}]
+set rail_reach [expr {30.0 * $dbu}]
+
+proc clock_drivers {} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend drivers $inst }
+    }
+    return $drivers
+}
+
+proc rail_neighbours {x row placed reach} {
+    set count 0
+    foreach other $placed {
+        lassign $other other_x other_row
+        if {abs($other_row - $row) <= 1 && abs($other_x - $x) < $reach} { incr count }
+    }
+    return $count
+}
+
+proc shared_rails {reach} {
+    set core [[ord::get_db_block] getCoreArea]
+    set placed {}
+    set shared 0
+    foreach inst [clock_drivers] {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set row [expr {([$box yMin] - [$core yMin]) / round(3.78 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        if {[rail_neighbours $x $row $placed $reach]} { incr shared }
+        lappend placed [list $x $row]
+    }
+    return $shared
+}
+
+proc in_macro {x y macro_boxes} {
+    foreach box $macro_boxes {
+        lassign $box x_low y_low x_high y_high
+        if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} { return 1 }
+    }
+    return 0
+}
+
+set margin [expr {round(8.0 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+
+# Legalization pulls some moved buffers back beside others, so the moves are made in three rounds.
 global_connect
-detailed_placement
+for {set round 1} {$round <= 3} {incr round} {
+    set placed {}
+    set moved 0
+    set drivers [clock_drivers]
+    foreach inst $drivers {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set row [expr {([$box yMin] - [$core yMin]) / $row_height}]
+        if {[rail_neighbours $x $row $placed $rail_reach]} {
+            foreach step {2 -2 3 -3 4 -4 5 -5 6 -6} {
+                set candidate [expr {$row + $step}]
+                if {$candidate < 0 || $candidate >= $rows || [rail_neighbours $x $candidate $placed $rail_reach]} continue
+                set candidate_y [expr {[$core yMin] + $candidate * $row_height}]
+                set candidate_top [expr {$candidate_y + $row_height}]
+                if {[in_macro [$box xMin] $candidate_y $macro_boxes] || [in_macro [$box xMax] $candidate_y $macro_boxes] ||
+                    [in_macro [$box xMin] $candidate_top $macro_boxes] || [in_macro [$box xMax] $candidate_top $macro_boxes]} continue
+                set row $candidate
+                $inst setLocation [$box xMin] $candidate_y
+                incr moved
+                break
+            }
+        }
+        lappend placed [list $x $row]
+    }
+    detailed_placement
+    puts "FLOW rail sharing round $round: $moved of [llength $drivers] clock buffers moved, [shared_rails $rail_reach] still share a rail"
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
@@ -260,10 +378,22 @@ repair_electrical
 repair_timing -setup -setup_margin 0.05
 remove_buffer_chains
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+sram_hold_margin
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+puts "FLOW clock buffers sharing a rail after repair: [shared_rails $rail_reach]"
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts [format "FLOW worst register clock slew at slow, placement estimate: %.3f ns at %s" $worst_slew $worst_pin]
 
 # TRUNK RULE
 # Trunk nets, from the root to the nets that drive the leaf buffers, get double width and double spacing on

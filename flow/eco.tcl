@@ -61,7 +61,48 @@ repair_electrical
 repair_timing -setup -setup_margin 0.05
 remove_buffer_chains
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+sram_hold_margin
 repair_timing -hold -hold_margin 0.08
+
+# SRAM PINS
+# The SRAM pins' own limits (0.6 ns of slew on the inputs and 64 fF of load on the outputs at slow) lie far
+# below the standard cells', and repair leaves nets just inside them that the full route below takes over them
+# again (route-6: 0.74 ns at six inputs, 67 fF at three outputs). An input above 0.45 ns gets a buf_4 beside
+# it, and an output above 51 fF a buf_4 beside it that drives the net's loads.
+set dbu [$block getDbUnitsPerMicron]
+set pin_inputs 0
+set pin_outputs 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        if {[string match "*CLK" [get_property $pin lib_pin_name]]} continue
+        set net [get_nets -of_objects $pin]
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+            set y [expr {[$box yMin] / double($dbu) - 4.0}]
+        } else {
+            set y [expr {[$box yMax] / double($dbu) + 4.0}]
+        }
+        if {[get_property $pin direction] eq "input"} {
+            if {[get_property $pin slew_max] <= 0.45} continue
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] -buffer_name sram_input_buffer
+            incr pin_inputs
+        } else {
+            set load 0.0
+            foreach scene [sta::scenes] {
+                set load [expr {max($load, [$net wire_capacitance $scene max] + [$net pin_capacitance $scene max])}]
+            }
+            if {$load <= 0.051e-12} continue
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] -buffer_name sram_output_buffer
+            incr pin_outputs
+        }
+    }
+}
+puts "FLOW SRAM pins buffered: $pin_inputs inputs, $pin_outputs outputs"
 
 # Cells that repair left as they were are locked while new and resized cells are legalized, so that only
 # those move.

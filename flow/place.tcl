@@ -31,8 +31,8 @@ global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -p
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
 # TIE CELLS
-# Synthesis leaves one tie-high cell for the reset pins of every flop without a reset. Each pin now gets a tie
-# cell of its own beside it.
+# Synthesis leaves one tie-high cell for the reset pins of every flop without a reset, and repair gives each pin
+# a tie cell of its own beside it. flow/scan.tcl merges them.
 repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
 repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
 

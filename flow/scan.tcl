@@ -1,10 +1,54 @@
 source flow/setup.tcl
 read_db $build/3_place.odb
-design_settings
-read_constraints $::env(SDC_FUNC)
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# TIE CELLS
+# Placement leaves a tie cell beside every tied pin, 7,999 tie-high cells and 4.4% of the cell area in route-6.
+# The tie cells within a 40 um tile are merged into groups of up to 8 loads, the kit's fanout limit. This runs
+# before the timing graph is built: removing the cells in the placement session, after repair_tie_fanout,
+# stopped the next repair with ORD-2008.
+set tile [expr {40.0 * $dbu}]
+foreach {master_name port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    set tiles [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name || [[$inst findITerm $port] getNet] eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        dict lappend tiles [list [expr {int($x / $tile)}] [expr {int($y / $tile)}]] [list $x $inst]
+    }
+    set before 0
+    set merged 0
+    dict for {key entries} $tiles {
+        set keeper ""
+        foreach entry [lsort -integer -index 0 $entries] {
+            set inst [lindex $entry 1]
+            set net [[$inst findITerm $port] getNet]
+            if {[llength [$net getBTerms]]} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            incr before
+            if {$keeper eq "" || $keeper_loads + [llength $loads] > 8} {
+                set keeper $net
+                set keeper_loads [llength $loads]
+                continue
+            }
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $keeper
+            }
+            incr keeper_loads [llength $loads]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr merged
+        }
+    }
+    puts "FLOW $master_name cells: $before, merged into others: $merged"
+}
+
+design_settings
+read_constraints $::env(SDC_FUNC)
 
 # CLOCK DOMAINS
 # Each scan flop belongs to the clock port whose net reaches its clock pin through buffers, inverters and
@@ -127,7 +171,19 @@ set hop_buffers 0
 set chain_file [open $build/scan_chains.txt w]
 set chain 0
 foreach members $chains {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {[$port getNet] eq "NULL"} {
+        $port connect [odb::dbNet_create $block "scan_in\[$chain\]"]
+    }
+
+    # The port buffers were placed before the chains existed, so each scan input gets its buffer here.
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm X] connect $previous
+    set pin_box [$port getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 10 * [$block getDbUnitsPerMicron]}]
+    $buffer setPlacementStatus PLACED
     set previous_inst ""
     foreach inst $members {
         set scan_input [$inst findITerm SCD]

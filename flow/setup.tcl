@@ -70,6 +70,25 @@ proc remove_buffer_chains {} {
     puts "FLOW chained rebuffer cells removed: [llength $names]"
 }
 
+# SRAM clock pins get 0.07 ns more hold uncertainty than clk's 0.05 ns for the flow's hold repair. The low edge
+# of each SRAM's clock lead window is its input hold slack at fast (doc/spec.rst), and route-6's ECO left
+# u_bank0's inputs 14 ps short of it. A pin uncertainty replaces the clock's for both checks, so the setup
+# value is clk's 0.22 ns again.
+proc sram_hold_margin {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[string match "*CLK" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    set_clock_uncertainty -setup 0.22 [get_pins $pins]
+    set_clock_uncertainty -hold 0.12 [get_pins $pins]
+    puts "FLOW SRAM clock pins with the hold margin: [llength $pins]"
+}
+
 # A constraint whose object list is empty or an endpoint without a check stops the flow here, not at sign-off.
 proc read_constraints {sdc} {
     utl::teeStringBegin
