@@ -517,7 +517,8 @@ gated trees and the ungated registers are balanced against the largest by delay 
 
 Where the tree builder leaves a net driving register clock pins more than 120 um apart or more than 8 of them, as
 on the small gated clocks, the net is split into parts of at most 8 pins within 120 um, each with a buffer of its
-own. Where a tree net drives more than 8 inputs of any kind (the ``pclk`` root), a level of buffers grouped by
+own. Registers more than 200 um from the driver of their net get a buffer of their own at their centre, since a
+register at the end of a long branch wire sees a slow clock edge. Where a tree net drives more than 8 inputs of any kind (the ``pclk`` root), a level of buffers grouped by
 count is added. SRAM clock pins are fed from an earlier level of their gate's tree, or from a buffer beside the
 gate, chosen to come about 0.8 ns ahead of the registers where the tree allows it. Trunk nets, from the root to the nets that drive the
 leaf buffers, are routed at double width and double spacing on Metal3 to Metal5. Clock nets do not use Metal2
@@ -529,7 +530,13 @@ macro's pins need is therefore taken from sign-off's slacks at those pins. A cha
 and the input hold checks by the same amount and the input setup checks by the opposite amount. Each SRAM's lead
 may therefore fall by the smallest of its read setup slack at slow and its input hold slacks at slow and fast, and
 rise by its input setup slack at slow, with the run's hold cells in place and 50 ps kept clear of each end.
-``make clock-util`` holds every lead inside its own window (scripts/lead_window.py).
+``make clock-util`` holds every lead inside its own window (scripts/lead_window.py). To keep that 50 ps at the
+bottom of the window, the flow's hold repair gives the SRAM clock pins 0.12 ns of hold uncertainty in place of
+the clock's 0.05 ns.
+
+A clock buffer draws the current of its whole load through the two Metal1 rails of its row, and two of them side
+by side on one rail can carry that rail over the electromigration bar. After the tree is built, a clock buffer
+within 30 um of another on a shared rail is moved at least two rows away, where it shares neither rail.
 
 Both clocks run at 25 MHz in scan shift, through the eight chains described under Test mode.
 

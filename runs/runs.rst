@@ -30,6 +30,7 @@ eco-2    ECO        53,093  -4.178  -173.30   -0.116     0        not run  not r
 route-4  sign-off   53,093  -1.151  -26.97    +0.072     0        0        2,117,059    :doc:`route-4`
 route-5  sign-off   53,093  -0.605  -0.61     +0.057     0        0        2,090,868    :doc:`route-5`
 route-6  sign-off   53,093  +0.033  0         +0.036     0        0        2,093,828    :doc:`route-6`
+route-7  sign-off   53,093  -0.515  -1.06     +0.048     0        0        2,050,405    :doc:`route-7`
 ======== ========== ======= ======= ========= ========== ======== ======== ============ ===================
 
 Cells are synthesized cells before scan and repair. Area is the placed area of cells and macros, against a core of
@@ -42,7 +43,7 @@ the worst hold or removal slack at fast. Its DRC figure is the count of markers 
 eco-1 gives the flow's own extraction after the ECO on a copy of route-1, and grt-4 the figures after a second
 full global route, which was rejected. route-2 and route-3 give their sign-off runs' figures, as route-1 does.
 route-3 meets hold but misses recovery by 0.454 ns at the slow corner. eco-2 gives the fresh global route of
-its rejected second ECO round. route-4 meets hold and recovery. route-5 is release 1.0 (``runs/release-1.0``). route-6 meets setup and hold. The clock-tree trials of runs/cts-2 and the
+its rejected second ECO round. route-4 meets hold and recovery. route-5 is release 1.0 (``runs/release-1.0``). route-6 meets setup and hold. route-7 misses setup again but meets utilization, the SRAM pin limits and clock slew. The clock-tree trials of runs/cts-2 and the
 estimate study of runs/corr-1 are not flow runs and have no row.
 
 .. toctree::
@@ -67,3 +68,4 @@ estimate study of runs/corr-1 are not flow runs and have no row.
    route-5
    release-1.0
    route-6
+   route-7

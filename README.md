@@ -84,7 +84,7 @@ Closed:
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), and the hand-off views with their reading checks
   (`make views`, `make views-check`, on route-5).
-- Full sign-off runs in both modes at every corner (route-1 to route-6, `runs/signoff.csv` from route-6).
+- Full sign-off runs in both modes at every corner (route-1 to route-7, `runs/signoff.csv` from route-7).
   Gate-level BIST, equivalence to synthesis and to the RTL, DRC, LVS, routing, antennas, static IR drop, power,
   crossings and constraints pass, and so do hold, recovery and removal.
 - Scan chains to the corrected rule, SRAM clock leads inside their derived windows, scan shift, pin order and
@@ -110,18 +110,26 @@ Open in release 1.0, with its figure and cause (`runs/route-5.rst`):
 
 ## After release 1.0
 
-Run route-6 (`runs/route-6.rst`) built the flow of commit 5191e3c, which buffers long scan hops and runs the ECO
-on sign-off's corner capacitance scaling. It is not a release. Its sign-off meets setup (+0.033 ns at slow) and
-hold (+0.036 ns at fast) in both modes at every corner, so the setup row left `signoff/pending`. The block is
-still **not signed off**. `signoff/pending` now holds route-6's figures:
+Two runs followed the release. Neither is a release, and the block is still **not signed off**.
 
-- Slew up to 0.74 ns at six SRAM data inputs, 67.3 fF on three SRAM data outputs against their 64 fF, and
-  `scan_in[5]` without a buffer.
-- Clock slew of 228 ps at three bank output registers.
-- Electromigration at peak-window power (121.06 mW): 9 VDD Metal1 rail segments over the bar, worst 1.093.
-- Trunk rule on 117 of 442 trunk nets, and utilization 53.52% against 53%.
-- The clock lead of `u_bank0` is 14 ps below its derived window, since its data inputs keep only +0.036 ns of
-  hold at fast.
+Run route-6 (`runs/route-6.rst`) built commit 5191e3c, which buffers long scan hops and runs the ECO on
+sign-off's corner capacitance scaling. Its sign-off met setup (+0.033 ns at slow) and hold (+0.036 ns at fast) in
+both modes at every corner.
+
+Run route-7 (`runs/route-7.rst`) built commit 9df0577 from a clean checkout. It shares tie cells, buffers the
+`scan_in` ports, gives far registers a leaf clock buffer, keeps clock buffers off shared Metal1 rails, adds hold
+margin at the SRAM clock pins and buffers the SRAM pins near their limits. Against route-6 it meets the SRAM pin
+slew and load, the port buffers, clock slew at typical, utilization (52.41% against 53%) and every SRAM clock
+lead, and the VDD rails pass the EM bar (worst 0.985). `signoff/pending` holds route-7's figures:
+
+- Setup -0.515 ns at slow at 6 endpoints. The worst path runs through a filter select's placement fanout
+  buffers, where a `sg13g2_buf_1` drives 269 fF after the ECO's full reroute, on wires that the ECO had not
+  seen.
+- 343 fF at a bank output register and 313 fF at a placement buffer, against the cells' 300 fF.
+- Port register skew 0.513 ns against 0.5 ns at one list output register.
+- Electromigration at peak-window power (121.21 mW): 9 VSS Metal1 rail segments over the bar, worst 1.124,
+  beside CFAR registers and two leaf clock buffers.
+- Trunk rule on 100 of 454 trunk nets, from the router's default-width taper at pins.
 
 ## Tools
 
