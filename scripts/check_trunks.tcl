@@ -92,7 +92,10 @@ if {$rule eq "NULL"} {
 # line of its maze grid and lets a narrow piece run one grid line past it (FlexDRWorker::routeNet_prep and
 # splitPathSeg). The grid here is the tracks, every Metal2 pitch in x and every Metal1 pitch in y. The pin box
 # grown by three Metal1 pitches and two grid steps, and by half the narrow wire's width for its outline, bounds
-# that region. Any other narrow segment fails.
+# that region. A piece that joins two pins of the net is split at the edges of both regions, and each part
+# inside either is narrowed, so a narrow segment passes where the regions of the net's pins cover its length
+# (route-9's sizing ECO trial: a 3.1 um stub between a buf_16 output and the buf_8 input 2.5 um below it).
+# Any other narrow segment fails.
 set metal1_pitch [[$tech findLayer Metal1] getPitch]
 set metal2 [$tech findLayer Metal2]
 set half_width [expr {[$metal2 getWidth] / 2}]
@@ -110,11 +113,34 @@ proc pin_boxes {net} {
 }
 
 proc near_pin {box boxes} {
+    # A segment along x (or y) passes where the pin regions that hold its whole width across cover its length
+    # without a gap: the router splits a piece between two pins of the net at each region's edge and narrows
+    # the parts inside either, so one written segment can span two regions that meet.
+    set along_x [expr {[$box dx] >= [$box dy]}]
+    if {$along_x} {
+        lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] low high across_low across_high
+    } else {
+        lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] low high across_low across_high
+    }
+    set spans {}
     foreach pin $boxes {
         lassign $pin x_low y_low x_high y_high
-        if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high} { return 1 }
+        if {$along_x} {
+            if {$across_low < $y_low || $across_high > $y_high} continue
+            lappend spans [list $x_low $x_high]
+        } else {
+            if {$across_low < $x_low || $across_high > $x_high} continue
+            lappend spans [list $y_low $y_high]
+        }
     }
-    return 0
+    set reach $low
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span span_low span_high
+        if {$span_low > $reach} break
+        if {$span_high > $reach} { set reach $span_high }
+        if {$reach >= $high} { return 1 }
+    }
+    return [expr {$reach >= $high}]
 }
 
 set path [odb::dbWirePath]
