@@ -128,8 +128,24 @@ dict for {name pin} $weak {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    puts "FLOW weak driver [get_full_name $pin] ([format %.2f [get_property $pin slew_max]] ns) gets a buf_8"
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -location [list $x $y] -buffer_name weak_driver_buffer
+    # insert_buffer hands the net, under its name, to the new buffer beside the driver and drops the net's
+    # extracted parasitics, so that repair would judge its wire as free (in a trial on route-8 the worst path
+    # read +0.154 ns here and -0.033 ns once routed). The net keeps its extracted wire capacitance as a load.
+    set net [get_nets -of_objects $pin]
+    regsub -all {[][]} [get_full_name $net] {\\&} net_pattern
+    with_output_to_variable net_report [list report_net -corner slow -digits 5 $net_pattern]
+    # The report gives one value, or the least and the most over the corners; the most is taken.
+    if {![regexp {Wire capacitance: ([0-9.]+(?:e[-+]?[0-9]+)?)(?:-([0-9.]+(?:e[-+]?[0-9]+)?))?} $net_report -> wire_cap wire_max]} {
+        error "no wire capacitance for net $name: $net_report"
+    }
+    if {$wire_max ne ""} { set wire_cap [expr {max($wire_cap, $wire_max)}] }
+    puts "FLOW weak driver [get_full_name $pin] ([format %.2f [get_property $pin slew_max]] ns, wire $wire_cap pF) gets a buf_8"
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list $x $y] -buffer_name weak_driver_buffer
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "sg13g2_buf_8"} {
+        error "net $name is not driven by its new buffer"
+    }
+    set_load $wire_cap $net
 }
 puts "FLOW weak drivers buffered: [dict size $weak]"
 if {[dict size $weak]} {
@@ -138,12 +154,47 @@ if {[dict size $weak]} {
     report_slacks "after weak drivers"
 }
 
+# HOLD CELLS ON SETUP PATHS
+# Hold repair before routing sized its delay cells on estimated wires, and some serve a register output that
+# also starts a setup-critical path. Each delay cell on a path within 0.4 ns of failing steps down to the next
+# shorter delay cell while every hold path through it keeps the hold margin. The 0.4 ns is twice what the full
+# route below cost the worst path in a trial on route-8's database (+0.154 ns before it, -0.033 ns after, with
+# the delay cell of that path counted in both).
+set hold_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set trimmed 0
+foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate4sd*_1"] {
+    set out [get_pins -of_objects $inst -filter "direction == output"]
+    if {[get_property $out slack_max] >= 0.4} continue
+    set name [get_full_name $inst]
+    set from [get_property $inst ref_name]
+    set kept $from
+    foreach shorter [lrange $hold_steps [expr {[lsearch -exact $hold_steps $from] + 1}] end] {
+        replace_cell $name $shorter
+        if {[get_property $out slack_min] < 0.08} {
+            replace_cell $name $kept
+            break
+        }
+        set kept $shorter
+    }
+    if {$kept ne $from} {
+        puts "FLOW hold cell $name $from to $kept: setup [format %.3f [get_property $out slack_max]] ns,\
+            hold [format %.3f [get_property $out slack_min]] ns"
+        incr trimmed
+    }
+}
+puts "FLOW hold cells shortened on setup paths: $trimmed"
+report_slacks "after hold cells"
+
 # HOLD
 # Larger drivers are faster, so hold is repaired again with the first ECO's margin, which its full route has
-# kept (route-7, route-8). A margin of 0.15 ns took about 1,300 delay cells on route-8's block.
+# kept (route-7, route-8). A margin of 0.15 ns took about 1,300 delay cells on route-8's block. Without a
+# setup margin, in a trial on route-8's database, this repair put a dlygate4sd3_1 (1.11 ns at slow) where
+# covariance_q[129] feeds an SRAM data input and the filter's partial_q[4][24] through one buffer, and that path
+# ended at -0.033 ns once routed. The repair now keeps the setup margin of the sizing above.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 if {[sta::worst_slack -corner fast -min] < 0.08} {
-    repair_timing -hold -hold_margin 0.08
+    repair_timing -hold -hold_margin 0.08 -setup_margin 0.15
+    report_slacks "after hold repair"
 }
 
 # Changed cells are legalized with the others locked.
