@@ -46,7 +46,8 @@ full global route, which was rejected. route-2 and route-3 give their sign-off r
 route-3 meets hold but misses recovery by 0.454 ns at the slow corner. eco-2 gives the fresh global route of
 its rejected second ECO round. route-4 meets hold and recovery. route-5 is release 1.0 (``runs/release-1.0``). route-6 meets setup and hold. route-7 misses setup again but meets utilization, the SRAM pin limits and clock slew. route-8 misses setup at one endpoint, meets capacitance and port register skew, and has two open clock nets from its sizing ECO. The clock-tree trials of runs/cts-2 and the
 estimate study of runs/corr-1 are not flow runs and have no row, nor have the studies of route-7's database in
-runs/eco-3 (the sizing ECO), runs/grid-2 (the solver's pin model) and runs/trunk-1 (the router's taper box).
+runs/eco-3 (the sizing ECO), runs/grid-2 (the solver's pin model) and runs/trunk-1 (the router's taper box), nor the trials of the sizing
+ECO's full route on route-8's database in runs/eco-4.
 
 .. toctree::
    :hidden:
@@ -75,3 +76,4 @@ runs/eco-3 (the sizing ECO), runs/grid-2 (the solver's pin model) and runs/trunk
    eco-3
    grid-2
    trunk-1
+   eco-4
