@@ -172,17 +172,17 @@ The route-5 explanation above, which put each hotspot near its stack, is not bor
 rectangle of a cell's supply pin at one node through 1 mOhm, so a scan flop's eight VSS fingers short 16.5 um
 of its rail, and rows packed with flops carry their neighbours' current to the taps through the gaps between
 flops (``runs/grid-2``). ``make grid-rails`` solves the same grid and powers with each cell's supply pin reduced
-to its rail. On route-8 at peak (121.08 mW, 1.6602 times the workload's 72.93 mW, ``runs/route-8-grid.txt``
-and ``runs/route-8-grid-rails.txt``):
+to its rail. On route-9 at peak (121.17 mW, 1.6601 times the workload's 72.99 mW, ``runs/route-9-grid.txt``
+and ``runs/route-9-grid-rails.txt``):
 
 ================================ ====================== ======================
-Figure (route-8)                 sign-off solver        rail-only solve
+Figure (route-9)                 sign-off solver        rail-only solve
 ================================ ====================== ======================
-Metal1 VDD worst ratio           0.987                  0.659
-Metal1 VSS worst ratio           1.129, 8 segments over 0.577
-Metal5 worst ratio (VSS)         0.708                  0.749
-Static drop at peak, VSS         0.922%                 1.026%
-Static drop at 1.25 times peak   1.153% VSS             1.282% VSS, 1.199% VDD
+Metal1 VDD worst ratio           0.986                  0.660
+Metal1 VSS worst ratio           1.121, 8 segments over 0.578
+Metal5 worst ratio (VSS)         0.708                  0.750
+Static drop at peak, VSS         0.923%                 1.026%
+Static drop at 1.25 times peak   1.153% VSS             1.283% VSS, 1.200% VDD
 ================================ ====================== ======================
 
 These figures rest on the SRAMs' typical-only models and are estimates.

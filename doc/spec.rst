@@ -537,7 +537,8 @@ outside the via stacks at their pins. There the router narrows a rule's wire to 
 taper box, which is the bounding box of the pin's access points grown by three Metal1 pitches, with its far edge
 rounded up to the next track and one more track allowed. ``make trunk-rule`` therefore accepts a default-width
 Metal2 segment inside the pin's box grown by 2.32 um in x and 2.20 um in y (three Metal1 pitches, two track
-steps and half the wire's width) and fails any other. Such a stub at a clock buffer's input carries about
+steps and half the wire's width), or a segment between two pins of the net that their grown boxes cover
+together (the router narrows such a piece up to each box's edge), and fails any other. Such a stub at a clock buffer's input carries about
 3 uA, 2% of the electromigration bar of a 0.2 um Metal2 wire.
 
 The lead serves the macros' input hold and their read paths, and the shallower tree cannot give the row and

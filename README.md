@@ -7,52 +7,67 @@ targets with a 24-bit fixed-point Kalman filter. It sends the confirmed tracks o
 and critical alerts for targets about to cross the vehicle's path. It is one flat block in IHP SG13G2 at
 137.5 MHz with 12 SRAMs and memory BIST over APB.
 
-![Routed block, release 1.0](doc/images/cta_routed.png)
+![Routed block, run route-9](doc/images/cta_routed_route9.png)
 
-The picture shows release 1.0: the six macro rows (blue) in two columns, with the 200 um street between them and
-a 100 um gap at the east edge, the west region beside the DSP edge, and the signal wiring on Metal2 to Metal5. The
-congestion map of its global route is `doc/images/cta_congestion_grt.png`.
+The picture shows run route-9: the six macro rows (blue) in two columns, with the 200 um street between them
+and a 100 um gap at the east edge, the west region beside the DSP edge, and the signal wiring on Metal2 to
+Metal5. Release 1.0's picture is `doc/images/cta_routed.png`, and the congestion map of its global route
+`doc/images/cta_congestion_grt.png`.
 
-## Release 1.0
+## Closure run route-9
 
-Release 1.0 is tag `v1.0`, commit 7018950. It was built and judged by run route-5, a clean checkout's
-`make signoff` with an empty build folder (`runs/release-1.0.rst`, `runs/route-5.rst`).
+Run route-9 (`runs/route-9.rst`) is a clean checkout's `make signoff RECORD=--record` with an empty build
+folder, of commit e309fa1 (it started at 7470c84 and was brought to e309fa1 before its sizing ECO, the first
+stage that differs). Its own verdict was `SIGNOFF FAIL`, and only because four pending rows of route-8 were
+still listed with nothing failing under them (slack, routing, LVS, parasitics). With those rows removed
+(commit 0d92ad0), `signoff run signoff/cta.toml --record` on the same results gave `SIGNOFF PASS cta: 29 passed`. A clean `make signoff` of
+0d92ad0 itself has not been run. Every figure in the table comes from run route-9.
 
-The block is **not signed off**. Sign-off ended `SIGNOFF OPEN` with 26 checks passed and setup, electrical
-limits and clock slew open, and three of the project's own checks fail. Every open item stands in
-`signoff/pending` with its figure and cause, and is listed under Status below. The kit's extra DRC rule sets
-were not run. Every figure in the table comes from run route-5 at commit 7018950.
-
-| Target | Limit | Measured in route-5 (commit 7018950) | Source |
+| Target | Limit | Measured in route-9 (commit e309fa1) | Source |
 |---|---|---|---|
 | Bench on RTL, 12 runs | all pass | all pass | sign-off `bench` |
 | Tracking cycles a frame (workload) | at most 32,768 | 21,717 | `bench_track_cycles` |
 | Ingress stall cycles (workload) | 0 | 0 | `bench_ingress_stall_cycles` |
 | Line and branch coverage | 90% each | 99.0% and 95.4% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 in control | sign-off `mutants` |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 16 of 20 in control | sign-off `mutants` |
 | Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size` |
 | Outline | die at most 4,004,600 um2 | 2,817.60 x 1,421.28 um, 4,004,599 um2 | sign-off `goals` |
-| Global route | no overflow | no overflow | `runs/route-5.rst` |
-| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup -0.605 ns at 1 endpoint (pending); hold +0.057 ns, recovery +2.949 ns, removal and pulse width met | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | slew up to 0.93 ns at 5 SRAM input pins, 354 fF at 4 pins, 4 `scan_in` ports unbuffered (pending); fanout met | sign-off `electrical` |
-| Clock slew at typical | at most 150 ps | 241 ps at 2 register clock pins (pending) | sign-off `clocks` |
+| Global route | no overflow | no overflow | `runs/route-9.rst` |
+| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup +0.113 ns, hold +0.092 ns, recovery +3.80 ns; removal and pulse width met | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | met: worst slew 0.520 ns against 0.595 ns at an SRAM input, worst load 57.2 fF against 64 fF at an SRAM output | sign-off `electrical` |
+| Clock slew at typical | at most 150 ps | 70 ps | sign-off `clocks` |
+| Port register skew at slow | at most 0.5 ns | clk 0.340 ns, pclk 0.009 ns | sign-off `clocks` |
 | Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
 | March BIST on the final netlist | pass | pass, 24 of 24 gate-level runs | sign-off `gatesim` |
-| Power at typical | none | 72.27 mW workload mean; peak window 120.99 mW, 1.6605 times the workload by the project's own measurement (72.86 mW) | sign-off `power`, `make peak-power` |
-| Static IR drop at peak | 1.6% | 0.806% VDD, 0.915% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-5-grid.txt` |
-| Static IR drop at 1.25 times peak | 2% | 1.008% VDD, 1.143% VSS (estimate) | `make grid-em` |
-| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | 9 VDD Metal1 rail segments over, worst 1.092 of the bar (pending, estimate) | `make grid-em` |
-| Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
+| Power at typical | none | 72.40 mW workload mean; peak window 121.17 mW, 1.6601 times the workload by the project's own measurement (72.99 mW) | sign-off `power`, `make peak-power` |
+| Static IR drop at peak | 1.6% | 0.811% VDD, 0.923% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-9-grid.txt` |
+| Static IR drop at 1.25 times peak | 2% | 1.014% VDD, 1.153% VSS on the sign-off solver's tables; 1.200% and 1.283% with rail-only pins (estimates) | `make grid-em`, `make grid-rails` |
+| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | rail-only pins: worst Metal1 0.660 of the bar, Metal5 0.750, all pass; sign-off solver's tables: 8 VSS Metal1 segments over, worst 1.121 (`tool:` row, estimates) | `make grid-rails`, `make grid-em` |
+| Routing, antennas | clean | clean, 0 of 81,640 nets open | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | clean (main rules; extra rule sets not run) | sign-off `drc`, `lvs` |
-| Clock trunk rule | double width and spacing | 117 of 442 trunk nets with default-width Metal2 (pending) | `make trunk-rule` |
-| SRAM clock lead | inside the window its pins allow | all 12 inside, leads -0.078 to 0.596 ns at slow | `make clock-util` |
-| Utilization after routing | 53% | 53.44% (pending) | `make clock-util` |
-| Clock skew, register arrival spread at slow | no limit given | clk 1.128 ns, pclk 0.035 ns | `make clock-util` |
+| Clock trunk rule | double width and spacing | 0 of 452 trunk nets off the rule | `make trunk-rule` |
+| SRAM clock lead | inside the window its pins allow | all 12 inside, leads -0.097 to 0.593 ns at slow | `make clock-util` |
+| Utilization after routing | 53% | 52.41% | `make clock-util` |
+| Clock skew, register arrival spread at slow | no limit given | clk 1.053 ns, pclk 0.031 ns | `make clock-util` |
 | Scan: 8 chains, pclk alone, clk chains within one flop | met | 1,130 or 1,131 flops in chains 0 to 6, 77 pclk flops in chain 7 | `make check-scan` |
 | Scan shift through every chain | pass | pass on the final netlist | `make scan-shift` |
 | West pin order, floorplan, keep-outs | as doc/integration.rst | pass | `make check-floorplan`, `make views-check` |
 | No control output unknown after reset (four-state, Icarus) | none unknown | none unknown | `make reset-sim` |
 | Hand-off views | built and read back | GDS, LEF, Liberty, netlists, SPEF and SDC built; `make views-check` passes | `make views`, `make views-check` |
+
+The one open item is electromigration on the sign-off solver's tables, a `tool:` row in `signoff/pending`:
+the solver joins every rectangle of a cell's supply pin at one node through 1 mOhm, so the Metal1 rails under
+packed flops carry the neighbouring rails' current through the gaps between flops (`runs/grid-2.rst`). The
+project's stand-in, `make grid-rails`, solves the same grid and powers with each supply pin reduced to its
+rail, and passes. `make grid-em`, which judges the sign-off solver's tables, fails on this run and is listed
+as a miss, not a pass.
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`, commit 7018950, built and judged by run route-5 (`runs/release-1.0.rst`,
+`runs/route-5.rst`). It is **not signed off**: sign-off ended `SIGNOFF OPEN` with setup (-0.605 ns),
+electrical limits and clock slew open, and the trunk rule, utilization (53.44%) and grid EM failing. The
+runs after it, route-6 to route-9, are not releases; no release has been made from route-9.
 
 No `MULTS` setting comes within 15% of the planned 31,000 instances: the tracker needs seven multipliers (six
 in the search for one Mahalanobis test a cycle, one in the filter) and about 10,500 cells of filter control.
@@ -83,67 +98,30 @@ Closed:
   above their bars, coverage and mutants in CI.
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), and the hand-off views with their reading checks
-  (`make views`, `make views-check`, on route-5).
-- Full sign-off runs in both modes at every corner (route-1 to route-8, `runs/signoff.csv` from route-8).
-  Gate-level BIST, equivalence to synthesis and to the RTL, DRC, antennas, static IR drop, power, crossings and
-  constraints pass, and so do hold, recovery and removal. LVS and routing passed from route-2 to route-7;
-  route-8 fails them, and the parasitics check, at two open clock nets (see below).
-- Scan chains to the corrected rule, SRAM clock leads inside their derived windows, scan shift, pin order and
-  floorplan, four-state reset, and the peak-window power measurement, each with a case that must fail.
+  (`make views`, `make views-check`, on route-5 and route-9).
+- Every sign-off check on run route-9 (`runs/signoff.csv` from route-9): timing in both modes at every corner,
+  electrical limits, clock slew and port skew, routing, LVS, parasitics, DRC (main rules), antennas, static IR
+  drop, power, equivalence to synthesis and to the RTL, gate-level BIST, crossings and constraints.
+- The project's own checks on route-9: scan chains to the corrected rule, SRAM clock leads inside their derived
+  windows, utilization, trunk rule, scan shift, pin order and floorplan, four-state reset, the rail-only grid
+  solve and the peak-window power measurement, each with a case that must fail.
 - Release 1.0 (tag `v1.0`, run route-5), recorded in `runs/release-1.0.rst` with the `--release` run.
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
-Open in release 1.0, with its figure and cause (`runs/route-5.rst`):
-- Setup -0.605 ns at one endpoint inside the MBIST, through a `nand4_1` and a `nand3_1` on about 100 fF each.
-  The ECO judged it on nominal capacitance, where sign-off takes 1.12 times it at slow. The flow reads the
-  same scaling from commit 5191e3c on, after the release.
-- Slew up to 0.93 ns at five SRAM input pins (four data inputs and an address), 354 fF at a bank output register, and four `scan_in` ports joined to
-  their first flops without a buffer, because scan stitching runs after the port buffers are placed.
-- Clock slew of 241 ps at two bank output registers on the track memory gate's tree.
-- Electromigration at peak-window power: 9 VDD Metal1 rail segments over the bar, worst 1.092, each beside a
-  pair of `sg13g2_buf_16` clock buffers on one rail. The rails join the grid only under the TopMetal1 straps.
-- Trunk rule on 117 of 442 trunk nets: default-width Metal2 stubs of up to 2.7 um between a trunk buffer's pin
-  and its first via, longer than the taper that the check allows.
-- Utilization 53.44% after routing against 53%, mostly from the buffers that repair adds for the kit's fanout
-  limit of 8.
+Open:
+- `grid_em` (a `tool:` row): the sign-off solver's tables put 8 VSS Metal1 rail segments over the bar at
+  peak-window power, worst 1.121; the rail-only solve that stands in passes (see above).
+- A clean `make signoff` of a commit whose pending file holds only that row has not been run: route-9's own
+  verdict counts route-8's stale rows, and its results were judged again with the new rows.
 - The kit's extra DRC rule sets have not run since route-1, where none of the six sets found a marker.
 - Four control mutants survive. They are listed in `doc/verification.rst`.
+- `make grid-em` prints its failures on the sign-off tables and exits with an error, so `make signoff` ends
+  with an error while that row stands.
 
-## After release 1.0
-
-Three runs followed the release. None is a release, and the block is still **not signed off**.
-
-Run route-6 (`runs/route-6.rst`) built commit 5191e3c, which buffers long scan hops and runs the ECO on
-sign-off's corner capacitance scaling. Its sign-off met setup (+0.033 ns at slow) and hold (+0.036 ns at fast) in
-both modes at every corner.
-
-Run route-7 (`runs/route-7.rst`) built commit 9df0577. It shares tie cells, buffers the `scan_in` ports, gives
-far registers a leaf clock buffer, keeps clock buffers off shared Metal1 rails, adds hold margin at the SRAM
-clock pins and buffers the SRAM pins near their limits. It met the SRAM pin slew and load, the port buffers,
-clock slew at typical, utilization (52.41% against 53%) and every SRAM clock lead, and missed setup by 0.515 ns.
-
-Run route-8 (`runs/route-8.rst`) is a clean checkout of commit 1c71cba with the sizing ECO of 7c30b58, the
-same as a clean run of 7c30b58. It adds a second ECO that sizes drivers on the extraction of the rerouted
-block (`make eco2`), moves a clock buffer to the far registers that it drives, takes the trunk check's taper
-allowance from the router's own box (`runs/trunk-1.rst`), and judges the Metal1 rails again with each cell's
-supply pin reduced to its rail (`make grid-rails`, `runs/grid-2.rst`). Against route-7 it meets capacitance
-and port register skew (0.332 ns against 0.5 ns) and holds +0.091 ns. `signoff/pending` holds route-8's
-figures:
-
-- Setup -0.079 ns at slow at one endpoint, through an MBIST compare gate that comes in one drive only and
-  drives 110 fF.
-- Two clock nets open (sign-off's routing, LVS and parasitics checks), and 451 of 452 trunk nets at the
-  default width, both from the sizing ECO's route with the trunk rule taken off.
-- Electromigration on the sign-off solver's tables: 8 VSS Metal1 segments over the bar at peak-window power,
-  worst 1.129. The solver joins a flop's supply pin fingers at one node, which makes packed flop rows carry
-  their neighbours' current (a `tool:` row). The rail-only solve passes: worst Metal1 0.577 (VSS) and 0.659
-  (VDD), IR 1.282% at 1.25 times peak.
-
-After route-8, and not yet run in full, the sizing ECO routes the whole block again with the trunk rule on,
-as the first ECO does, with a setup margin of 0.15 ns, routes again any net whose shapes fall in more
-than one piece (that check finds route-8's two opens on its database), and buffers single-drive gates on
-near-failing paths. On a copy of route-8's ECO database the last of these met the MBIST path and left
--0.048 ns elsewhere (`runs/eco-3.rst`).
+The runs from route-6 to route-9 and what each fixed are in `runs/runs.rst`. route-8 met setup at all but one
+endpoint and left two clock nets open from an incremental route of its sizing ECO; route-9's sizing ECO routes
+the whole block again with the trunk rule on and checks every net for pieces (`runs/eco-3.rst`,
+`runs/eco-4.rst`).
 
 ## Tools
 
@@ -168,7 +146,7 @@ placed database, and the floorplan check with its fault case. It takes about 9 m
 | `make model-test` | the model's hand-worked checks |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | flow stages, each saved under `build/cta/` and redone when the content of its inputs changes |
 | `make eco` | repair on the extracted routed block and route it again (`5_3_eco.odb`) |
-| `make eco2` | size drivers and buffer single-drive gates on the extraction of that route, then route the block again (`5_4_eco2.odb`), which `final` reads |
+| `make eco2` | on the extraction of that route, size drivers, buffer single-drive gates, shorten delay cells on near-failing paths and repair hold, then route the whole block again with the trunk rule on and route any net in pieces again (`5_4_eco2.odb`), which `final` reads |
 | `make check-floorplan`, `check-scan` | hold the placed block to the floorplan and scan targets, each with a `-fault` target |
 | `make scan-shift`, `grid-em`, `grid-rails`, `trunk-rule`, `clock-util`, `reset-sim` | the own checks, each with a `-fault` target that must see it fail (`reset-sim` aside); `grid-rails` judges the grid on a solve whose cells' supply pins are their rails alone |
 | `make peak-power` | workload and peak-window power on the final netlist, which `grid-em` scales the grid currents by |
