@@ -26,9 +26,13 @@ line of the second pin's box, so that piece is narrow by the router's own rule. 
 piece to one pin's region; it now passes a piece that the regions of its net's pins cover together. On F the
 net passes, with 836 narrow pieces beside pins (835 before). route-7 still passes (866 pieces) and route-8's
 final database still fails 402 nets, at Metal3 and Metal4 pieces that no taper explains. The fault copy
-(``make trunk-rule-fault``) still fails: ``FAIL net44308: rule none, Metal4 segment 0.200 um wide``. No fault
-case narrows a piece between two pins whose regions leave a gap; the new branch of the check has been seen
-to pass, not to fail.
+(``make trunk-rule-fault``) still fails: ``FAIL net44308: rule none, Metal4 segment 0.200 um wide``. The test now
+lives in scripts/trunk_taper.tcl, and tests/cases/trunk_taper.tcl, run by ``make trunk-rule-fault``, draws
+F's stub between its two pins, which passes, and three stubs that must fail: the same stub with one pin, a
+longer stub to a pin whose region leaves a gap of 0.135 um, and a stub outside the regions across its width.
+All four came out as expected, and with the test made to pass every stub, three of the cases failed. On
+route-9's final database the check with the test in its own file gives what the run gave (831 narrow pieces
+beside pins, 0 of 452 nets failed).
 
 F's worst path, -0.033 ns from ``u_track.u_filter.covariance_q[129]`` to ``partial_q[4][24]``, began with
 ``hold46200`` (``sg13g2_dlygate4sd3_1``, 1.11 ns at slow), which the ECO's own hold repair had put between the

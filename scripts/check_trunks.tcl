@@ -112,36 +112,7 @@ proc pin_boxes {net} {
     return $boxes
 }
 
-proc near_pin {box boxes} {
-    # A segment along x (or y) passes where the pin regions that hold its whole width across cover its length
-    # without a gap: the router splits a piece between two pins of the net at each region's edge and narrows
-    # the parts inside either, so one written segment can span two regions that meet.
-    set along_x [expr {[$box dx] >= [$box dy]}]
-    if {$along_x} {
-        lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] low high across_low across_high
-    } else {
-        lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] low high across_low across_high
-    }
-    set spans {}
-    foreach pin $boxes {
-        lassign $pin x_low y_low x_high y_high
-        if {$along_x} {
-            if {$across_low < $y_low || $across_high > $y_high} continue
-            lappend spans [list $x_low $x_high]
-        } else {
-            if {$across_low < $x_low || $across_high > $x_high} continue
-            lappend spans [list $y_low $y_high]
-        }
-    }
-    set reach $low
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span span_low span_high
-        if {$span_low > $reach} break
-        if {$span_high > $reach} { set reach $span_high }
-        if {$reach >= $high} { return 1 }
-    }
-    return [expr {$reach >= $high}]
-}
+source [file join [file dirname [info script]] trunk_taper.tcl]
 
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -180,7 +151,7 @@ foreach net $trunks {
                     set length [expr {max([$box dx], [$box dy])}]
                     dict incr lengths $layer_name $length
                     if {$width >= 2 * [[$shape getTechLayer] getWidth]} continue
-                    if {$layer_name eq "Metal2" && [near_pin $box $pins]} {
+                    if {$layer_name eq "Metal2" && [near_pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $pins]} {
                         incr tapered
                         incr tapered_length $length
                         continue
