@@ -109,5 +109,9 @@ node. ``grid-rails`` passes on the same run: worst Metal1 0.578 on VSS and 0.660
 1.283% at 1.25 times peak (``runs/route-9-grid-rails.txt``). These grid figures rest on the SRAMs'
 typical-only models and are estimates.
 
+After the run the trunk check's taper test moved to a file of its own with drawn fault cases (commit
+71e4f6d); ``make trunk-rule`` and ``make trunk-rule-fault`` on this run's database gave the same results as in
+the run (``runs/eco-4.rst``).
+
 ``make views-check`` was run on this run's views after the run and passed (GDS against LEF, 222 pin shapes,
 pin order). Not run: the kit's extra DRC rule sets.
