@@ -21,7 +21,8 @@ folder, of commit e309fa1 (it started at 7470c84 and was brought to e309fa1 befo
 stage that differs). Its own verdict was `SIGNOFF FAIL`, and only because four pending rows of route-8 were
 still listed with nothing failing under them (slack, routing, LVS, parasitics). With those rows removed
 (commit 0d92ad0), `signoff run signoff/cta.toml --record` on the same results gave `SIGNOFF PASS cta: 29 passed`. A clean `make signoff` of
-0d92ad0 itself has not been run. Every figure in the table comes from run route-9.
+0d92ad0 or later, which would give that verdict in one run, has not been run; it is the last step of
+closure. Every figure in the table comes from run route-9.
 
 | Target | Limit | Measured in route-9 (commit e309fa1) | Source |
 |---|---|---|---|
