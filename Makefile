@@ -2,7 +2,7 @@ SHELL := /bin/bash
 export PYTHON ?= python3
 export BUILD_ROOT := build
 
-.PHONY: all ci check cases model-test bench signoff-check signoff-early signoff own-checks clean
+.PHONY: all ci check cases model-test bench signoff-check signoff-early signoff drc-extra own-checks clean
 
 all: place
 
@@ -33,6 +33,14 @@ signoff: gds views
 	    status=$$?; tail -n 40 build/signoff_cta.log; \
 	    $(MAKE) own-checks; own=$$?; \
 	    [ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+# The kit's extra DRC rule sets, which every other run leaves out as a release does above 10,000 cells. The
+# configuration is signoff/cta.toml with only that switch turned on; on this die the run takes about 3.5 hours.
+drc-extra: gds
+	mkdir -p build/signoff_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/cta.toml > build/signoff_extra/cta_extra.toml
+	grep -q '^extra_rules = true$$' build/signoff_extra/cta_extra.toml
+	signoff run build/signoff_extra/cta_extra.toml --only drc --out build/signoff/drc_extra
 
 own-checks:
 	@failed=""; \

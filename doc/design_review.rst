@@ -72,8 +72,8 @@ The bench runs are described in :doc:`verification`.
        (``runs/route-4``): channel K 48.7%, D 42.5%, west region 42.3% at placement. Its global route needed
        45 extra congestion iterations and sent some filter nets round the macro rows. Run route-5
        (``runs/route-5``), with more of Metal3 left to global routing: 14 extra iterations, no overflow, and 4%
-       less wire. Run route-9 (``runs/route-9``): global route without overflow, utilization 52.41% after
-       routing (``make clock-util``).
+       less wire. Runs route-9 and route-10 (``runs/route-9``, ``runs/route-10``, the same layout): global route
+       without overflow, utilization 52.41% after routing (``make clock-util``).
    * - 9
      - SRAM inputs need 0.8 to 1.05 ns of hold at the slow corner against a flop's 0.3 to 0.4 ns
        clock-to-output. With balanced clocks about 1,800 inputs each needed a delay cell.
@@ -84,24 +84,24 @@ The bench runs are described in :doc:`verification`.
        cells at SRAM inputs. Run route-2 (``runs/route-2``): six SRAMs 0.71 to 0.84 ns ahead, the two row and two
        list SRAMs and banks 1 and 5 0.11 to 0.60 ns ahead. Run route-5 (``runs/route-5``): hold met at slow and
        fast at sign-off (+0.057 ns) with 83 hold cells at SRAM inputs after the tree, and every SRAM's lead
-       inside the window that its pins' slacks allow (``make clock-util``). Run route-9 (``runs/route-9``): hold
-       +0.092 ns at fast at sign-off, 137 hold cells at SRAM inputs after the tree, every lead inside its
-       window.
+       inside the window that its pins' slacks allow (``make clock-util``). Runs route-9 and route-10
+       (``runs/route-9``, ``runs/route-10``): hold +0.092 ns at fast at sign-off, 137 hold cells at SRAM inputs
+       after the tree, every lead inside its window.
    * - 10
      - The VDDARRAY! band of bank4 and bank5 fell between two Metal5 VDD straps, leaving their arrays
        unsupplied.
      - serious
      - A Metal5 macro grid for each SRAM, placed by instance, with a VDD strap over its VDDARRAY! band.
      - Sign-off checks ``macros`` and ``grid`` pass on run route-5 (``runs/route-5``), as on route-1 to route-4,
-       and on run route-9 (``runs/route-9``).
+       and on runs route-9 and route-10 (``runs/route-9``, ``runs/route-10``).
    * - 11
      - Peak power was planned at 100 mW, but the SRAM datasheets alone give 93 mW. Metal5 beside the north taps
        crossed the electromigration bar at 113 mW.
      - serious
      - Peak power planned at 160 mW. Metal5 straps within 120 um of each tap are 8 um wide.
      - ``make grid-em`` on run route-5 at peak-window power (120.99 mW, ``runs/route-5-grid.txt``): Metal5 and
-       TopMetal1 pass, 9 VDD Metal1 rail segments exceed the bar, worst 1.092 of it (open). Run route-9
-       (``runs/route-9``, 121.17 mW): Metal5 (worst 0.750 of the bar) and TopMetal1 pass on both solves, and
+       TopMetal1 pass, 9 VDD Metal1 rail segments exceed the bar, worst 1.092 of it (open). Runs route-9
+       and route-10 (``runs/route-9``, ``runs/route-10``, 121.17 mW): Metal5 (worst 0.750 of the bar) and TopMetal1 pass on both solves, and
        the Metal1 rails pass on the rail-only solve (``make grid-rails``, worst 0.660), while the sign-off
        solver's tables put 8 VSS rail segments over, worst 1.121 (a ``tool:`` row, ``runs/grid-2``). These
        figures rest on typical-only SRAM models and are estimates.

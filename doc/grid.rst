@@ -185,4 +185,6 @@ Static drop at peak, VSS         0.923%                 1.026%
 Static drop at 1.25 times peak   1.153% VSS             1.283% VSS, 1.200% VDD
 ================================ ====================== ======================
 
-These figures rest on the SRAMs' typical-only models and are estimates.
+These figures rest on the SRAMs' typical-only models and are estimates. Run route-10 (``runs/route-10``), a clean
+sign-off run with the same layout, gave the same figures on both solves, with the signoff command unchanged
+(1.6d).

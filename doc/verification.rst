@@ -125,7 +125,7 @@ layout and per-instance powers (scripts/grid_rails.tcl) and judges the tables wi
 route-7 it gave 0.576 (VSS) and 0.659 (VDD) as the worst Metal1 ratios and 0.62% (VSS) and 0.58% (VDD) static drop at the
 sign-off power, against 0.56% and 0.49% in the sign-off tables. ``make grid-rails-fault`` raises one scan flop to
 20 mW, and the check refuses its rails at about 110 times the bar. On route-9 it passed with 0.578 (VSS) and
-0.660 (VDD), where the sign-off tables put 8 VSS segments over the bar. Their latest results are in runs/route-9. ``make grid-em`` prints one
+0.660 (VDD), where the sign-off tables put 8 VSS segments over the bar. Their latest results are in runs/route-9 and runs/route-10, which gave the same figures. ``make grid-em`` prints one
 failure line for each of the five worst segments over the bar and one for the rest, and its closing count
 ("6 failed" in route-5, where 9 segments are over) counts those lines, not the segments. The verdict is not
 affected.

@@ -14,17 +14,18 @@ and a 100 um gap at the east edge, the west region beside the DSP edge, and the 
 Metal5. Release 1.0's picture is `doc/images/cta_routed.png`, and the congestion map of its global route
 `doc/images/cta_congestion_grt.png`.
 
-## Closure run route-9
+## Closure run route-10
 
-Run route-9 (`runs/route-9.rst`) is a clean checkout's `make signoff RECORD=--record` with an empty build
-folder, of commit e309fa1 (it started at 7470c84 and was brought to e309fa1 before its sizing ECO, the first
-stage that differs). Its own verdict was `SIGNOFF FAIL`, and only because four pending rows of route-8 were
-still listed with nothing failing under them (slack, routing, LVS, parasitics). With those rows removed
-(commit 0d92ad0), `signoff run signoff/cta.toml --record` on the same results gave `SIGNOFF PASS cta: 29 passed`. A clean `make signoff` of
-0d92ad0 or later, which would give that verdict in one run, has not been run; it is the last step of
-closure. Every figure in the table comes from run route-9.
+Run route-10 (`runs/route-10.rst`) is a clean checkout's `make signoff RECORD=--record` with an empty build
+folder, of commit ae31288, whose `signoff/pending` holds only the `grid_em` `tool:` row. Its verdict is `SIGNOFF
+PASS cta: 29 passed`, in that one run, so the block at ae31288 is signed off; the project's own `make grid-em`
+still fails on the sign-off solver's tables, the `tool:` row below, and so `make signoff` exits with an error.
+It repeats run route-9 (`runs/route-9.rst`, commit e309fa1), since no stage input changed between the two
+commits: the flow's figures at every stage, the synthesized netlist and the final DEF are those of route-9, and
+the GDS differs only in its dates. Every figure in the table comes from run route-10 and equals route-9's; the
+excerpts and the picture are route-9's files.
 
-| Target | Limit | Measured in route-9 (commit e309fa1) | Source |
+| Target | Limit | Measured in route-10 (commit ae31288) | Source |
 |---|---|---|---|
 | Bench on RTL, 12 runs | all pass | all pass | sign-off `bench` |
 | Tracking cycles a frame (workload) | at most 32,768 | 21,717 | `bench_track_cycles` |
@@ -33,7 +34,7 @@ closure. Every figure in the table comes from run route-9.
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 16 of 20 in control | sign-off `mutants` |
 | Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size` |
 | Outline | die at most 4,004,600 um2 | 2,817.60 x 1,421.28 um, 4,004,599 um2 | sign-off `goals` |
-| Global route | no overflow | no overflow | `runs/route-9.rst` |
+| Global route | no overflow | no overflow | `runs/route-10.rst` |
 | Timing, both modes, slow and fast, extracted, 5% OCV | met | setup +0.113 ns, hold +0.092 ns, recovery +3.80 ns; removal and pulse width met | sign-off `slack` |
 | Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | met: worst slew 0.520 ns against 0.595 ns at an SRAM input, worst load 57.2 fF against 64 fF at an SRAM output | sign-off `electrical` |
 | Clock slew at typical | at most 150 ps | 70 ps | sign-off `clocks` |
@@ -41,11 +42,11 @@ closure. Every figure in the table comes from run route-9.
 | Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
 | March BIST on the final netlist | pass | pass, 24 of 24 gate-level runs | sign-off `gatesim` |
 | Power at typical | none | 72.40 mW workload mean; peak window 121.17 mW, 1.6601 times the workload by the project's own measurement (72.99 mW) | sign-off `power`, `make peak-power` |
-| Static IR drop at peak | 1.6% | 0.811% VDD, 0.923% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-9-grid.txt` |
+| Static IR drop at peak | 1.6% | 0.811% VDD, 0.923% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-9-grid.txt` (equal in route-10) |
 | Static IR drop at 1.25 times peak | 2% | 1.014% VDD, 1.153% VSS on the sign-off solver's tables; 1.200% and 1.283% with rail-only pins (estimates) | `make grid-em`, `make grid-rails` |
 | Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | rail-only pins: worst Metal1 0.660 of the bar, Metal5 0.750, all pass; sign-off solver's tables: 8 VSS Metal1 segments over, worst 1.121 (`tool:` row, estimates) | `make grid-rails`, `make grid-em` |
 | Routing, antennas | clean | clean, 0 of 81,640 nets open | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | clean (main rules; extra rule sets not run) | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | clean; the kit's extra rule sets, run on route-9's GDS (the same layout), found no marker | sign-off `drc`, `lvs`; `make drc-extra` |
 | Clock trunk rule | double width and spacing | 0 of 452 trunk nets off the rule | `make trunk-rule` |
 | SRAM clock lead | inside the window its pins allow | all 12 inside, leads -0.097 to 0.593 ns at slow | `make clock-util` |
 | Utilization after routing | 53% | 52.41% | `make clock-util` |
@@ -68,7 +69,7 @@ as a miss, not a pass.
 Release 1.0 is tag `v1.0`, commit 7018950, built and judged by run route-5 (`runs/release-1.0.rst`,
 `runs/route-5.rst`). It is **not signed off**: sign-off ended `SIGNOFF OPEN` with setup (-0.605 ns),
 electrical limits and clock slew open, and the trunk rule, utilization (53.44%) and grid EM failing. The
-runs after it, route-6 to route-9, are not releases; no release has been made from route-9.
+runs after it, route-6 to route-10, are not releases; no release has been made from route-9 or route-10.
 
 No `MULTS` setting comes within 15% of the planned 31,000 instances: the tracker needs seven multipliers (six
 in the search for one Mahalanobis test a cycle, one in the filter) and about 10,500 cells of filter control.
@@ -99,11 +100,13 @@ Closed:
   above their bars, coverage and mutants in CI.
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), and the hand-off views with their reading checks
-  (`make views`, `make views-check`, on route-5 and route-9).
-- Every sign-off check on run route-9 (`runs/signoff.csv` from route-9): timing in both modes at every corner,
-  electrical limits, clock slew and port skew, routing, LVS, parasitics, DRC (main rules), antennas, static IR
-  drop, power, equivalence to synthesis and to the RTL, gate-level BIST, crossings and constraints.
-- The project's own checks on route-9: scan chains to the corrected rule, SRAM clock leads inside their derived
+  (`make views`, `make views-check`, on route-5, route-9 and route-10).
+- Sign-off: `SIGNOFF PASS cta` in one clean `make signoff` of commit ae31288 (run route-10, `runs/signoff.csv`
+  from route-10), with only the `grid_em` `tool:` row pending: timing in both modes at every corner, electrical
+  limits, clock slew and port skew, routing, LVS, parasitics, DRC (main rules), antennas, static IR drop,
+  power, equivalence to synthesis and to the RTL, gate-level BIST, crossings and constraints.
+- The kit's extra DRC rule sets (`make drc-extra`) on route-9's GDS, the layout of route-10: no marker.
+- The project's own checks on route-10: scan chains to the corrected rule, SRAM clock leads inside their derived
   windows, utilization, trunk rule, scan shift, pin order and floorplan, four-state reset, the rail-only grid
   solve and the peak-window power measurement, each with a case that must fail.
 - Release 1.0 (tag `v1.0`, run route-5), recorded in `runs/release-1.0.rst` with the `--release` run.
@@ -112,14 +115,11 @@ Closed:
 Open:
 - `grid_em` (a `tool:` row): the sign-off solver's tables put 8 VSS Metal1 rail segments over the bar at
   peak-window power, worst 1.121; the rail-only solve that stands in passes (see above).
-- A clean `make signoff` of a commit whose pending file holds only that row has not been run: route-9's own
-  verdict counts route-8's stale rows, and its results were judged again with the new rows.
-- The kit's extra DRC rule sets have not run since route-1, where none of the six sets found a marker.
 - Four control mutants survive. They are listed in `doc/verification.rst`.
 - `make grid-em` prints its failures on the sign-off tables and exits with an error, so `make signoff` ends
   with an error while that row stands.
 
-The runs from route-6 to route-9 and what each fixed are in `runs/runs.rst`. route-8 met setup at all but one
+The runs from route-6 to route-10 and what each fixed are in `runs/runs.rst`. route-8 met setup at all but one
 endpoint and left two clock nets open from an incremental route of its sizing ECO; route-9's sizing ECO routes
 the whole block again with the trunk rule on and checks every net for pieces (`runs/eco-3.rst`,
 `runs/eco-4.rst`).
@@ -143,6 +143,7 @@ placed database, and the floorplan check with its fault case. It takes about 9 m
 | Target | Does |
 |---|---|
 | `make signoff` | rebuild the block to GDS and the views, run the whole sign-off and every own check (hours); `RECORD=--record` renews `runs/signoff.csv` |
+| `make drc-extra` | the kit's extra DRC rule sets on the GDS, which `make signoff` leaves out as a release does above 10,000 cells (about 3 hours) |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's hand-worked checks |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | flow stages, each saved under `build/cta/` and redone when the content of its inputs changes |
