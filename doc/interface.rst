@@ -7,36 +7,36 @@ can meet on one address or resource. The algorithms behind the data are in :doc:
 Ports
 -----
 
-============== ===== ======= ========================================================================
-Port           Dir   Clock   Function
-============== ===== ======= ========================================================================
-clk            in            core clock, 137.5 MHz
-rst_n          in    async   core reset, active low
-pclk           in            APB clock, 50 MHz, asynchronous to ``clk``
-presetn        in    async   APB reset, active low
-psel           in    pclk    APB select
-penable        in    pclk    APB enable
-pwrite         in    pclk    APB write
-paddr[11:0]    in    pclk    APB byte address, bits 1:0 ignored
-pwdata[31:0]   in    pclk    APB write data
-prdata[31:0]   out   pclk    APB read data, valid with ``pready`` in a read
-pready         out   pclk    APB ready
-pslverr        out   pclk    APB error, valid with ``pready``
-map_data[31:0] in    clk     map cell: power 15:0, azimuth 23:16, flags 31:24 (bit 24 first cell)
-map_valid      in    clk     cell valid
-map_ready      out   clk     cell accepted when ``map_valid`` and ``map_ready`` are high
-trk_data[63:0] out   clk     track word (see :doc:`spec`, Track list)
-trk_valid      out   clk     track word valid
-trk_last       out   clk     last word of a frame's list, valid with ``trk_valid``
-trk_ready      in    clk     receiver ready
-alert_warn     out   clk     a track will cross within the warning time
-alert_crit     out   clk     a track will cross within the critical time
-alert_track[5:0] out clk     slot of the most urgent alerting track
-test_mode      in    static  test mode (bypasses reset synchronizers, opens clock gates)
-scan_en        in    static  scan shift enable
-scan_in[7:0]   in    clk     scan chain inputs
-scan_out[7:0]  out   clk     scan chain outputs
-============== ===== ======= ========================================================================
+================ === ====== ====================================================================
+Port             Dir Clock  Function
+================ === ====== ====================================================================
+clk              in  core   clock, 137.5 MHz
+rst_n            in  async  core reset, active low
+pclk             in  APB    clock, 50 MHz, asynchronous to ``clk``
+presetn          in  async  APB reset, active low
+psel             in  pclk   APB select
+penable          in  pclk   APB enable
+pwrite           in  pclk   APB write
+paddr[11:0]      in  pclk   APB byte address, bits 1:0 ignored
+pwdata[31:0]     in  pclk   APB write data
+prdata[31:0]     out pclk   APB read data, valid with ``pready`` in a read
+pready           out pclk   APB ready
+pslverr          out pclk   APB error, valid with ``pready``
+map_data[31:0]   in  clk    map cell: power 15:0, azimuth 23:16, flags 31:24 (bit 24 first cell)
+map_valid        in  clk    cell valid
+map_ready        out clk    cell accepted when ``map_valid`` and ``map_ready`` are high
+trk_data[63:0]   out clk    track word (see :doc:`spec`, Track list)
+trk_valid        out clk    track word valid
+trk_last         out clk    last word of a frame's list, valid with ``trk_valid``
+trk_ready        in  clk    receiver ready
+alert_warn       out clk    a track will cross within the warning time
+alert_crit       out clk    a track will cross within the critical time
+alert_track[5:0] out clk    slot of the most urgent alerting track
+test_mode        in  static test mode (bypasses reset synchronizers, opens clock gates)
+scan_en          in  static scan shift enable
+scan_in[7:0]     in  clk    scan chain inputs
+scan_out[7:0]    out clk    scan chain outputs
+================ === ====== ====================================================================
 
 Both streams follow the usual valid and ready rules. A word is transferred in each cycle in which valid and
 ready are high. Once ``trk_valid`` is high, ``trk_data`` and ``trk_last`` hold until the word is taken. The DSP may

@@ -468,16 +468,16 @@ The twelve macros sit in six rows of two, in column A (west) and column B (east)
 the rest of the width (about 928 um). The macros are R0 (pins south) or MX (pins north) and never rotated, so
 that each pin edge faces a channel. Rows are cut 6 um around each macro.
 
-========= ======================= ========== ============================================================
-Row       Macros                  Orient     Faces
-========= ======================= ========== ============================================================
-R         ``u_row0``, ``u_row1``  MX         channel D (Doppler, ego, search, claim mask)
-L         ``u_list0``, ``u_list1`` R0        channel D
-G         ``u_gate0``, ``u_gate1`` MX        channel G (register stages of the gate table)
-T4        ``u_bank4``, ``u_bank5`` R0        channel G (register stages of banks 4 and 5)
-T2        ``u_bank2``, ``u_bank3`` MX        channel K (filter, manager, track out, multipliers)
-T0        ``u_bank0``, ``u_bank1`` R0        channel K
-========= ======================= ========== ============================================================
+=== ======================== ====== ===================================================
+Row Macros                   Orient Faces
+=== ======================== ====== ===================================================
+R   ``u_row0``, ``u_row1``   MX     channel D (Doppler, ego, search, claim mask)
+L   ``u_list0``, ``u_list1`` R0     channel D
+G   ``u_gate0``, ``u_gate1`` MX     channel G (register stages of the gate table)
+T4  ``u_bank4``, ``u_bank5`` R0     channel G (register stages of banks 4 and 5)
+T2  ``u_bank2``, ``u_bank3`` MX     channel K (filter, manager, track out, multipliers)
+T0  ``u_bank0``, ``u_bank1`` R0     channel K
+=== ======================== ====== ===================================================
 
 Channels D, G and K share the height that the macro rows leave in the ratio 270:120:255, as planned for
 ``MULTS`` = 3, with 12 um between macro backs. The west region holds APB, registers and BIST in the south, the

@@ -9,16 +9,16 @@ and causes are in ``runs/route-5``. ``signoff run signoff/cta.toml --release`` t
 Run time
 --------
 
-============================== ========== ==========
-Step                           Start      Time
-============================== ========== ==========
-synthesis to GDS (``make gds``) 15:13 UTC  2 h 14 min
-views (``make views``)          17:27 UTC  6 min
-sign-off                        17:33 UTC  18 min
-own checks and fault cases      17:51 UTC  22 min
-whole ``make signoff``          15:13 UTC  2 h 59 min
-``signoff run --release``       18:17 UTC  19 min
-============================== ========== ==========
+=============================== ========= ==========
+Step                            Start     Time
+=============================== ========= ==========
+synthesis to GDS (``make gds``) 15:13 UTC 2 h 14 min
+views (``make views``)          17:27 UTC 6 min
+sign-off                        17:33 UTC 18 min
+own checks and fault cases      17:51 UTC 22 min
+whole ``make signoff``          15:13 UTC 2 h 59 min
+``signoff run --release``       18:17 UTC 19 min
+=============================== ========= ==========
 
 The machine had 15 cores. Every OpenROAD stage ran with 4 threads and detailed routing with 8.
 

@@ -66,8 +66,8 @@ worst 1.121; every other layer and via passes. This is the ``tool:`` row of runs
 run. ``grid-rails``, its stand-in, passes: Metal1 worst 0.578 (VSS) and 0.660 (VDD), IR 1.200% (VDD) and
 1.283% (VSS) at 1.25 times peak. These grid figures rest on the SRAMs' typical-only models and are estimates.
 ``trunk-rule``: 0 of 452 trunk nets off the rule. ``clock-util``: all 12 SRAM leads inside their windows,
-utilization 52.41%. Because ``make grid-em`` fails, ``make signoff`` exits with an error (2) while that row
-stands.
+utilization 52.41%. Because ``make grid-em`` fails, ``make signoff`` exits with an error (2), and the block is
+not signed off while that row stands, although the sign-off command's own verdict is ``SIGNOFF PASS``.
 
 Extra DRC rule sets
 -------------------

@@ -14,7 +14,7 @@ place-2  placement  49,972  -1.330  -137.21   -0.691     not run  not run  1,787
 place-3  placement  53,638  -0.038  -0.089    -0.650     not run  not run  1,910,876    :doc:`place-3`
 scan-1   scan       53,638  -0.305  -3.949    -0.656     not run  not run  1,912,150    :doc:`cts-1`
 cts-1    clock tree 53,638  -0.107  -0.169    +0.049     not run  not run  1,979,388    :doc:`cts-1`
-grt-1    global rt. 53,638  stopped after 66 minutes, overflow not cleared          :doc:`cts-1`
+grt-1    global rt. 53,638  unread  not read  not read   stopped  not run  not read     :doc:`cts-1`
 grt-2    global rt. 53,638  -0.107  -0.169    +0.049     4,633    not run  2,049,340    :doc:`grt-2`
 grt-3a   global rt. 53,638  -0.133  -0.133    +0.049     3,223    not run  not read     :doc:`grt-3`
 grt-3b   global rt. 53,638  -2.475  -59.686   +0.033     21,856   not run  not read     :doc:`grt-3`
@@ -36,7 +36,7 @@ route-9  sign-off   53,093  +0.113  0         +0.092     0        0        2,050
 route-10 sign-off   53,093  +0.113  0         +0.092     0        0        2,050,619    :doc:`route-10`
 ======== ========== ======= ======= ========= ========== ======== ======== ============ ===================
 
-Cells are synthesized cells before scan and repair. Area is the placed area of cells and macros, against a core of
+Cells are synthesized cells before scan and repair. grt-1 was stopped after 66 minutes with its overflow not cleared. Area is the placed area of cells and macros, against a core of
 3,912,500 um2. Hold from cts-1 on is the worse of the slow and fast corners after hold repair. For grt-2 to
 grt-3c the timing is that after the clock tree, and the overflow that of a short global route of three
 congestion iterations, which was enough to reject each. grt-3d gives the full global route, with timing on
@@ -46,7 +46,7 @@ the worst hold or removal slack at fast. Its DRC figure is the count of markers 
 eco-1 gives the flow's own extraction after the ECO on a copy of route-1, and grt-4 the figures after a second
 full global route, which was rejected. route-2 and route-3 give their sign-off runs' figures, as route-1 does.
 route-3 meets hold but misses recovery by 0.454 ns at the slow corner. eco-2 gives the fresh global route of
-its rejected second ECO round. route-4 meets hold and recovery. route-5 is release 1.0 (``runs/release-1.0``). route-6 meets setup and hold. route-7 misses setup again but meets utilization, the SRAM pin limits and clock slew. route-8 misses setup at one endpoint, meets capacitance and port register skew, and has two open clock nets from its sizing ECO. route-9 passes every sign-off check once route-8's stale pending rows are removed, with the trunk rule met; only the grid_em tool row stays. route-10 repeats route-9 in one clean run of a later commit with the same stage inputs, gives the same layout and passes sign-off in that one run; the kit's extra DRC rule sets, run on route-9's GDS, found no marker. The clock-tree trials of runs/cts-2 and the
+its rejected second ECO round. route-4 meets hold and recovery. route-5 is release 1.0 (``runs/release-1.0``). route-6 meets setup and hold. route-7 misses setup again but meets utilization, the SRAM pin limits and clock slew. route-8 misses setup at one endpoint, meets capacitance and port register skew, and has two open clock nets from its sizing ECO. route-9 passes every sign-off check once route-8's stale pending rows are removed, with the trunk rule met; only the grid_em tool row stays. route-10 repeats route-9 in one clean run of a later commit with the same stage inputs, gives the same layout and passes sign-off in that one run, and is release 1.1 (``runs/release-1.1``); the kit's extra DRC rule sets, run on route-9's GDS, found no marker. The clock-tree trials of runs/cts-2 and the
 estimate study of runs/corr-1 are not flow runs and have no row, nor have the studies of route-7's database in
 runs/eco-3 (the sizing ECO), runs/grid-2 (the solver's pin model) and runs/trunk-1 (the router's taper box), nor the trials of the sizing
 ECO's full route on route-8's database in runs/eco-4.
@@ -77,6 +77,7 @@ ECO's full route on route-8's database in runs/eco-4.
    route-8
    route-9
    route-10
+   release-1.1
    eco-3
    grid-2
    trunk-1

@@ -17,13 +17,14 @@ Metal5. Release 1.0's picture is `doc/images/cta_routed.png`, and the congestion
 ## Closure run route-10
 
 Run route-10 (`runs/route-10.rst`) is a clean checkout's `make signoff RECORD=--record` with an empty build
-folder, of commit ae31288, whose `signoff/pending` holds only the `grid_em` `tool:` row. Its verdict is `SIGNOFF
-PASS cta: 29 passed`, in that one run, so the block at ae31288 is signed off; the project's own `make grid-em`
-still fails on the sign-off solver's tables, the `tool:` row below, and so `make signoff` exits with an error.
-It repeats run route-9 (`runs/route-9.rst`, commit e309fa1), since no stage input changed between the two
-commits: the flow's figures at every stage, the synthesized netlist and the final DEF are those of route-9, and
-the GDS differs only in its dates. Every figure in the table comes from run route-10 and equals route-9's; the
-excerpts and the picture are route-9's files.
+folder, of commit ae31288, whose `signoff/pending` holds only the `grid_em` `tool:` row. The sign-off command's
+verdict is `SIGNOFF PASS cta: 29 passed`, in that one run. The block is still **not signed off**, because one of
+the project's own checks, `make grid-em`, fails on the sign-off solver's tables, and that failure rests on the
+solver itself (the `tool:` row below). `make signoff` therefore exits with an error. The run repeats run route-9
+(`runs/route-9.rst`, commit e309fa1), since no stage input changed between the two commits. The flow's figures
+at every stage, the synthesized netlist and the final DEF are those of route-9, and the GDS differs only in its
+dates. Every figure in the table comes from run route-10 and equals route-9's, and the excerpts and the picture
+are route-9's files.
 
 | Target | Limit | Measured in route-10 (commit ae31288) | Source |
 |---|---|---|---|
@@ -64,12 +65,16 @@ project's stand-in, `make grid-rails`, solves the same grid and powers with each
 rail, and passes. `make grid-em`, which judges the sign-off solver's tables, fails on this run and is listed
 as a miss, not a pass.
 
-## Release 1.0
+## Releases
+
+Release 1.1 is tag `v1.1`, the block of run route-10 (`runs/release-1.1.rst`). Its tagged commit changes no
+stage input of route-10's commit ae31288. `signoff run signoff/cta.toml --release` on route-10's results gave
+`SIGNOFF PASS cta: 30 passed`, and `make views-check` passed on its views. It is **not signed off**, because
+`make grid-em` fails on the sign-off solver's tables (the `tool:` row above).
 
 Release 1.0 is tag `v1.0`, commit 7018950, built and judged by run route-5 (`runs/release-1.0.rst`,
 `runs/route-5.rst`). It is **not signed off**: sign-off ended `SIGNOFF OPEN` with setup (-0.605 ns),
-electrical limits and clock slew open, and the trunk rule, utilization (53.44%) and grid EM failing. The
-runs after it, route-6 to route-10, are not releases; no release has been made from route-9 or route-10.
+electrical limits and clock slew open, and the trunk rule, utilization (53.44%) and grid EM failing.
 
 No `MULTS` setting comes within 15% of the planned 31,000 instances: the tracker needs seven multipliers (six
 in the search for one Mahalanobis test a cycle, one in the filter) and about 10,500 cells of filter control.
@@ -101,7 +106,7 @@ Closed:
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), and the hand-off views with their reading checks
   (`make views`, `make views-check`, on route-5, route-9 and route-10).
-- Sign-off: `SIGNOFF PASS cta` in one clean `make signoff` of commit ae31288 (run route-10, `runs/signoff.csv`
+- The sign-off command's checks: `SIGNOFF PASS cta` in one clean `make signoff` of commit ae31288 (run route-10, `runs/signoff.csv`
   from route-10), with only the `grid_em` `tool:` row pending: timing in both modes at every corner, electrical
   limits, clock slew and port skew, routing, LVS, parasitics, DRC (main rules), antennas, static IR drop,
   power, equivalence to synthesis and to the RTL, gate-level BIST, crossings and constraints.
@@ -109,10 +114,11 @@ Closed:
 - The project's own checks on route-10: scan chains to the corrected rule, SRAM clock leads inside their derived
   windows, utilization, trunk rule, scan shift, pin order and floorplan, four-state reset, the rail-only grid
   solve and the peak-window power measurement, each with a case that must fail.
-- Release 1.0 (tag `v1.0`, run route-5), recorded in `runs/release-1.0.rst` with the `--release` run.
+- Release 1.1 (tag `v1.1`, run route-10) and release 1.0 (tag `v1.0`, run route-5), recorded in
+  `runs/release-1.1.rst` and `runs/release-1.0.rst` with their `--release` runs.
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
-Open:
+Open (the block is not signed off while the first item stands):
 - `grid_em` (a `tool:` row): the sign-off solver's tables put 8 VSS Metal1 rail segments over the bar at
   peak-window power, worst 1.121; the rail-only solve that stands in passes (see above).
 - Four control mutants survive. They are listed in `doc/verification.rst`.
