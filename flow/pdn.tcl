@@ -59,14 +59,17 @@ pdngen -dont_add_pins
 # METAL5 STRAPS
 # pdngen builds no via stack from a rail up through a Metal5 strap of the rail's own net, so the core's Metal5
 # straps are drawn here, once the rails have their stacks to TopMetal1. Each strap lies centred on a rail of its
-# own net, 4 um wide at 30.24 um (eight rows) per rail, and joins TopMetal1 through the Metal5 pads of those
-# stacks. The straps stop 2 um short of each macro, where its own grid takes over.
+# own net, 6 um wide at 22.68 um (six rows) per rail, and joins TopMetal1 through the Metal5 pads of those
+# stacks. That is as wide and as close as the straps can lie while they clear the other net's stack pads on the
+# neighbouring rails by the wide-metal space, and it gives twice the east-west conductance of 4 um straps at
+# eight rows, which the rails under packed flops otherwise share (runs/grid-3). The straps stop 2 um short of
+# each macro, where its own grid takes over.
 set tech [ord::get_db_tech]
 set metal5 [$tech findLayer Metal5]
 set top_metal [$tech findLayer TopMetal1]
 set core [$block getCoreArea]
 set row [expr {round(3.78 * $dbu)}]
-set half_strap [expr {round(2.0 * $dbu)}]
+set half_strap [expr {round(3.0 * $dbu)}]
 set clearance [expr {round(2.0 * $dbu)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -85,7 +88,7 @@ set core_straps {}
 
 foreach net_name {VDD VSS} first_row {1 4} {
     set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-    for {set y [expr {[$core yMin] + $first_row * $row}]} {$y + $half_strap <= [$core yMax]} {incr y [expr {8 * $row}]} {
+    for {set y [expr {[$core yMin] + $first_row * $row}]} {$y + $half_strap <= [$core yMax]} {incr y [expr {6 * $row}]} {
         set blocked {}
         foreach box $macro_boxes {
             if {[$box yMin] - $clearance < $y + $half_strap && [$box yMax] + $clearance > $y - $half_strap} {
@@ -168,6 +171,7 @@ foreach {edge x} $taps {
 # short of that stack.
 set reach [expr {round(120.0 * $dbu)}]
 set half_wide [expr {round(4.0 * $dbu)}]
+set narrowest_strap [expr {round(4.0 * $dbu)}]
 set spacing [expr {round(1.0 * $dbu)}]
 set metal1 [$tech findLayer Metal1]
 
@@ -179,7 +183,7 @@ foreach net_name {VDD VSS} other_name {VSS VDD} {
     set widened {}
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box getDX] < [$box getDY] || [$box getDY] < 2 * $half_strap} continue
+            if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box getDX] < [$box getDY] || [$box getDY] < $narrowest_strap} continue
             set middle [expr {([$box yMin] + [$box yMax]) / 2}]
             foreach {edge x} $tap_places {
                 set edge_y [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
