@@ -2,13 +2,24 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/bench
+# The bench is built with the SRAM monitors of tb/cta_sram_monitor.sv, which the sign-off bench leaves out.
+# BENCH_BUILD names another build folder, BENCH_EXTRA adds source files, BENCH_REPLACEMENT names a file that
+# stands in for the design file of the same name, and a first argument of --build-only stops after the build.
+build=${BENCH_BUILD:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
 
 # BUILD
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+replacement=${BENCH_REPLACEMENT:-}
+if [ -n "$replacement" ]; then
+  name=$(basename "$replacement")
+  echo " $rtl " | grep -q "/$name " || { echo "no design file is named $name"; exit 1; }
+  rtl=$(echo "$rtl" | tr ' ' '\n' | sed "s#^.*/$name\$#$replacement#" | tr '\n' ' ')
+  echo "bench: $name replaced by $replacement"
+fi
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 models=(
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
@@ -24,13 +35,16 @@ if ! verilator --binary --timing --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique -j 4 \
     --top-module cta_tb --Mdir $build/obj -o cta_tb \
-    "${models[@]}" $rtl tb/cta_tb.sv > $build/build.log 2>&1; then
+    "${models[@]}" $rtl $bench tb/cta_sram_monitor.sv ${BENCH_EXTRA:-} > $build/build.log 2>&1; then
   grep -m 5 '%Error' $build/build.log || tail -n 20 $build/build.log
   echo "bench build failed, see $build/build.log"
   exit 1
 fi
 
 # RUNS
+if [ "${1:-}" = "--build-only" ]; then
+  exit 0
+fi
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload bist bist_mid regs reset_core reset_apb resets_min backpressure overflow track_life framing claim)
