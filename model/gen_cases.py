@@ -44,6 +44,15 @@ APB_MAX = 200
 BIST_MIN = 15000
 BIST_MAX = 20000
 CORE_RESET_MIN = 16
+# Cycles from the last cell of a map to the core reset in its pass. With three tracks and about 250 detections
+# the filter of the RTL is then in these steps of the first track's predict and update: 15 predict read, 18 and 19
+# sums, 20 innovation, 21 and 22 the two phases of the determinant issue, 23 hand-off to the divider, 522 update
+# read, 525 error, 526 and 527 the two phases of a gain issue, 542 drain, 551 second phase of the first
+# correction, 587 second phase of the first alert product, 598 write.
+PASS_RESET_DELAYS = (15, 18, 19, 20, 21, 22, 23, 522, 525, 526, 527, 542, 551, 587, 598)
+
+# With 64 tracks and 256 detections, resets early and late in the searches
+SEARCH_RESET_DELAYS = (6000, 16000)
 RESET_ACCESS_LOW = 200
 APB_RESET_MIN = 4
 UNMAPPED = 0x800
@@ -529,6 +538,29 @@ class Case:
         self.t_lo += low
         self.t_hi += low + 10 + APB_MAX
 
+    # A reset delay cycles after the last cell of a map, inside the tracking pass of that map. Each live track's
+    # search tests every detection at one test a cycle, so the pass cannot offer its first word before
+    # live_before * detections cycles after the last cell, and a reset before that always loses the list.
+    def core_reset_in_pass(self, delay, low=CORE_RESET_MIN):
+        self.check_pending_write()
+        record = self.chain
+        self.require(record is not None and self.map_end_at_position and self.mid_list is None,
+                     "a reset in a tracking pass must follow the last cell of a map")
+        self.require(all(self.delivered(r) for r in self.lists if r is not record),
+                     "a reset in a tracking pass with an earlier list still in flight")
+        frame = record.frame
+        self.require(delay < frame.live_before * frame.detections,
+                     f"a reset {delay} cycles after map {frame.map_number} may come after its list")
+        record.lost = True
+        self.chain = None
+        self.stall = 0
+        self.wait(delay)
+        self.event(CORE_RESET, 0, low)
+        self.block.core_reset()
+        self.bist = None
+        self.t_lo += low
+        self.t_hi += low + 10 + APB_MAX
+
     def core_reset_access(self, register, low=RESET_ACCESS_LOW):
         address = self.address(register)
         self.check_pending_write()
@@ -861,16 +893,36 @@ def regs(case):
 
 
 def reset_core(case):
+    # Resets in the searches of the peak workload: a map that starts 64 tracks, then a map with 64 live tracks
+    # and 256 detections in whose searches rst_n falls. The map after each reset starts new tracks.
+    ego = 8.0
+    peak = Scene(crossing_traffic(case.rng, 90, ego, 2, rows=(8, 46))
+                 + parked_objects(case.rng, 420, ego, 2, power=(6000, 14000)), ego_speeds={"default": ego})
+    peak_settings = dict(peak.registers(0), TRACK_RULES=rules(1, 3))
+    for delay in SEARCH_RESET_DELAYS:
+        start = case.stream.position
+        case.place(start, peak.cells(0))
+        case.place(start + MAP_CELLS, peak.cells(1))
+        case.configure(peak_settings)
+        case.send_to(start + 2 * MAP_CELLS)
+        searched = frames_of(case)[-1]
+        case.require(searched.live_before == 64 and searched.detections == 256,
+                     f"map {searched.map_number} has {searched.live_before} tracks and {searched.detections} detections")
+        case.core_reset_in_pass(delay)
+        case.wait(40)
+    searched = len(case.lists)
+
     scene = Scene(crossing_traffic(case.rng, 20, 0.0, 7))
     settings = dict(scene.registers(0), TRACK_RULES=rules(1, 3), CFAR_SCALE=40, ALERT_TIMES=0x1030)
-    first_reset = 2 * MAP_CELLS + 5000
+    base = case.stream.position
+    first_reset = base + 2 * MAP_CELLS + 5000
     map_a = first_reset + 1
     map_b = map_a + MAP_CELLS
     map_c = map_b + MAP_CELLS
     map_d = map_c + 8192
-    case.place(0, scene.cells(0))
-    case.place(MAP_CELLS, scene.cells(1))
-    case.place(2 * MAP_CELLS, scene.cells(2))
+    case.place(base, scene.cells(0))
+    case.place(base + MAP_CELLS, scene.cells(1))
+    case.place(base + 2 * MAP_CELLS, scene.cells(2))
     case.place(map_a, scene.cells(3))
     case.place(map_b, scene.cells(4))
     case.place(map_c, scene.cells(5), 8192)
@@ -900,7 +952,8 @@ def reset_core(case):
     case.wait_lists()
     case.end()
 
-    frames = [record.frame for record in case.lists if not record.lost]
+    frames = [record.frame for record in case.lists[searched:] if not record.lost]
+    case.require(frames[0].live_before == 0, "tracks survived the reset in the last search")
     case.require([frame.live_before for frame in frames][2] == 0, "tracks survived the first reset")
     case.require(frames[-1].live_before == 0, "tracks survived the second reset")
 
@@ -975,6 +1028,35 @@ def resets_min(case):
     case.place(start, scene.cells(2))
     case.configure(settings)
     case.send_to(start + MAP_CELLS)
+    case.wait_lists()
+
+    # Core resets at the minimum length in each step of the predict and the update of the first track. Each
+    # trial sends a map that starts three tracks, a map that predicts and updates them, and a map in whose
+    # pass the reset falls, so that the first predict and update after every release reach a list.
+    ego = 8.0
+    movers = crossing_traffic(case.rng, 3, ego, 3, rows=(8, 46))
+    trial = Scene(movers + parked_grid(ego, range(52, 74), 12)[:247], ego_speeds={"default": ego})
+    settings = dict(trial.registers(0), TRACK_RULES=rules(1, 3))
+    case.core_reset()
+    case.wait(40)
+    for delay in PASS_RESET_DELAYS:
+        start = case.stream.position
+        for frame in range(3):
+            case.place(start + frame * MAP_CELLS, trial.cells(frame))
+        case.configure(settings)
+        case.send_to(start + 3 * MAP_CELLS)
+        case.core_reset_in_pass(delay)
+        case.wait(40)
+        frames = frames_of(case)[-3:]
+        case.require(len(frames[0].births) == 3 and frames[1].live_before == 3 and frames[2].live_before == 3,
+                     "a reset trial does not start and keep three tracks")
+        case.require(all(index is not None for _, index, _ in frames[1].searches),
+                     "a reset trial has a track without its detection")
+    start = case.stream.position
+    for frame in range(2):
+        case.place(start + frame * MAP_CELLS, trial.cells(frame))
+    case.configure(settings)
+    case.send_to(start + 2 * MAP_CELLS)
     case.wait_lists()
     case.end()
 

@@ -170,13 +170,15 @@ module cta_sram_monitor #(
   // A word may be read only once it has been written since the core reset, the last BIST_EN change and, for a
   // list, since cell 0 of the map that writes it.
   bit          written [WORDS];
+  string       written_since = "the start";
   int unsigned generation = 0;
   int unsigned resets_seen = 0;
 
-  function automatic void forget();
+  function automatic void forget(input string since);
     for (int address = 0; address < WORDS; address++) begin
       written[address] = 1'b0;
     end
+    written_since = since;
   endfunction
 
   // An edge of a gated macro clock is the cycle before a BIST_EN change only if it came one clk cycle before
@@ -194,10 +196,12 @@ module cta_sram_monitor #(
     bit bist;
     bit change;
 
-    if (resets_seen != cta_tb.u_sram_watch.core_resets
-        || (kind == LIST && generation != cta_tb.u_sram_watch.list_generation[index & 1])) begin
-      forget();
+    if (resets_seen != cta_tb.u_sram_watch.core_resets) begin
+      forget("the core reset");
       resets_seen = cta_tb.u_sram_watch.core_resets;
+    end
+    if (kind == LIST && generation != cta_tb.u_sram_watch.list_generation[index & 1]) begin
+      forget("cell 0 of the map that writes this list");
       generation = cta_tb.u_sram_watch.list_generation[index & 1];
     end
 
@@ -235,7 +239,7 @@ module cta_sram_monitor #(
         violation("MEN or BIST_MEN high in the cycle before BIST_EN changed");
       end
       if (change) begin
-        forget();
+        forget("BIST_EN changed");
       end
 
       // Write-through is never used: a single-port SRAM takes a read or a write in a cycle, and port A of a
@@ -257,8 +261,7 @@ module cta_sram_monitor #(
         if (A_WEN) begin
           written[A_ADDR] = 1'b1;
         end else if (kind != ROW && !written[A_ADDR]) begin
-          violation($sformatf("read of address %0d, not written since %s", A_ADDR,
-                              kind == LIST ? "cell 0 of its map" : "the core reset or BIST run"));
+          violation($sformatf("read of address %0d, not written since %s", A_ADDR, written_since));
         end
       end
       if (bist && A_BIST_EN) begin
