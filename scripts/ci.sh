@@ -27,6 +27,8 @@ sources_pid=$!
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step model_test make model-test
+step bench_monitor scripts/run_bench.sh
+step bench_monitor_fault make bench-monitor-fault
 step reset_sim make reset-sim
 step place make place
 step early signoff run signoff/cta.toml --early build/cta/3_place.odb --out build/ci/signoff_early
