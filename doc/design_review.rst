@@ -157,3 +157,13 @@ The bench runs are described in :doc:`verification`.
        and a placement blockage over the middle of channel G that leaves strips for the register stages and
        keeps the filter in channel K.
      - runs/grt-2 and runs/grt-3 (no overflow at global route).
+   * - 19
+     - The track age (bank bits 359:344) is counted at every update and cleared at a birth, but no port,
+       register or decision reads it. A track born in map 0 and updated in maps 1 and 2 must hold age 2, and
+       a block that stores 0 or 34 there sends the same track lists, alerts and registers, so no test can
+       check the age that the specification defines. The mutant that inverts bit 5 of its increment survives
+       every run.
+     - minor
+     - None in the frozen RTL. The specification must give the age a use, such as a field of the track list
+       or a register, or drop it.
+     - Open. No test can cover it until then, and :doc:`verification` lists the mutant as unobservable.

@@ -32,7 +32,7 @@ are route-9's files.
 | Tracking cycles a frame (workload) | at most 32,768 | 21,717 | `bench_track_cycles` |
 | Ingress stall cycles (workload) | 0 | 0 | `bench_ingress_stall_cycles` |
 | Line and branch coverage | 90% each | 99.0% and 95.4% | sign-off `coverage` |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 16 of 20 in control | sign-off `mutants` |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 16 of 20 in control (the --only lock,design,bench,coverage,mutants run of commit 77aa768) | sign-off `mutants` |
 | Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size` |
 | Outline | die at most 4,004,600 um2 | 2,817.60 x 1,421.28 um, 4,004,599 um2 | sign-off `goals` |
 | Global route | no overflow | no overflow | `runs/route-10.rst` |
@@ -121,7 +121,9 @@ Closed:
 Open (the block is not signed off while the first item stands):
 - `grid_em` (a `tool:` row): the sign-off solver's tables put 8 VSS Metal1 rail segments over the bar at
   peak-window power, worst 1.121; the rail-only solve that stands in passes (see above).
-- Four control mutants survive. They are listed in `doc/verification.rst`.
+- Four control mutants survive in sign-off (the --only lock,design,bench,coverage,mutants run of commit
+  77aa768). `doc/verification.rst` gives for each the run outside sign-off that catches it, its equivalence
+  argument, or its open review row.
 - `make grid-em` prints its failures on the sign-off tables and exits with an error, so `make signoff` ends
   with an error while that row stands.
 
