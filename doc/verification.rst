@@ -117,7 +117,10 @@ fail with ``list0 at clk cycle 71688: read of address 0, not written since the c
 
 Known gaps of the monitor. The framing window of a list ends at the map's last cell, so a read during the few
 cycles in which the map's last detections are still written is caught only if it reads a word not yet written.
-The monitor was not run on a netlist.
+The monitor was not run on a netlist. A build of route-10's final netlist with the kit's cell models, outside
+sign-off, failed the bench's ``map_ready`` check after the first reset in each of the three runs tried
+(``regs``, ``bist``, ``reset_core``), before the monitor judged anything, and we did not pursue it. Sign-off's
+``gatesim`` of the same netlist passes.
 
 Results
 -------
