@@ -59,9 +59,6 @@ global_route -start_incremental
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_electrical
 repair_timing -setup -setup_margin 0.05
-# The setup repair's buffers are routed before the chains among them are removed, as at global route.
-global_route -end_incremental
-global_route -start_incremental
 remove_buffer_chains
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 sram_hold_margin

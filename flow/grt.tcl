@@ -43,14 +43,9 @@ repair_electrical
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
 
-# The setup repair's buffers are routed before the chains among them are removed. Removing a buffer whose net
-# the incremental route has not yet routed crashed OpenROAD in GlobalRouter::removeNet (route-12).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/grt_congestion_setup.rpt
-global_route -start_incremental
 remove_buffer_chains
 # A hold margin of 30 ps left 13 paths into SRAM data inputs 64 ps short at the fast corner on extracted wires
 # (runs/route-1), so the margin is 80 ps.
