@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A
 second reading of the plan added four cases (rows 12 to 15), rows 16 and 17 were found while the
-specification was written, and row 18 by the first global routes of the full block. Each row names the bench run (``+test=NAME``) or the layout run that covers it.
+specification was written, row 18 by the first global routes of the full block, row 19 by the mutant runs and
+row 20 by the grid solves of the closure runs. Each row names the bench run (``+test=NAME``) or the layout run that covers it.
 The bench runs are described in :doc:`verification`.
 
 .. list-table::
@@ -167,3 +168,16 @@ The bench runs are described in :doc:`verification`.
      - None in the frozen RTL. The specification must give the age a use, such as a field of the track list
        or a register, or drop it.
      - Open. No test can cover it until then, and :doc:`verification` lists the mutant as unobservable.
+   * - 20
+     - On the sign-off solver's current tables, whose pin model joins the rectangles of a cell's supply pin,
+       the rails under packed scan flops in the west region carry part of the region's east-west current to
+       the taps at 1/6 and 1/3, and 8 VSS Metal1 segments are over the electromigration bar at peak (route-10,
+       worst 1.121 at (419.57 to 423.74, 714.42 um)). The rail-only solve passes.
+     - serious
+     - Open. Core Metal5 straps of 6 um at six rows per rail pass both solves on route-10's layout, over the
+       whole core (worst 0.880) or in the west region only (0.856). Over the whole core global route did not
+       converge, and in the west region alone the block was 1 ns further from setup before repair at global
+       route and OpenROAD crashed while removing buffer chains. TopMetal1 at half the pitch put more current
+       on the rails (1.173). The flow keeps route-10's grid.
+     - runs/grid-3 (both solves of each candidate on route-10's layout, route-11 and route-12). Until a change
+       routes, ``make grid-em`` fails and the ``grid_em`` row stays pending.

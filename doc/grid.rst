@@ -188,3 +188,13 @@ Static drop at 1.25 times peak   1.153% VSS             1.283% VSS, 1.200% VDD
 These figures rest on the SRAMs' typical-only models and are estimates. Run route-10 (``runs/route-10``), a clean
 sign-off run with the same layout, gave the same figures on both solves, with the signoff command unchanged
 (1.6d).
+
+Grid changes for the sign-off solver's tables
+---------------------------------------------
+
+Core Metal5 straps 6 um wide at six rows per rail, twice the east-west conductance of the present straps, pass
+both solves on route-10's layout: worst Metal1 0.880 (VSS) on the sign-off tables over the whole core, and
+0.856 with the change in the west region only, where every failing site lies. Neither version has yet given a
+routed block (runs route-11 and route-12), so the grid above is still route-10's. TopMetal1 straps at half the
+pitch put more of the lateral current on the rails and fail both solves. The solves, their costs in routing
+tracks and the two runs are in ``runs/grid-3``.

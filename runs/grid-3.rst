@@ -1,11 +1,13 @@
-grid-3: Metal5 core straps of twice the conductance for the sign-off solver's Metal1 tables
-==========================================================================================
+grid-3: grid changes for the sign-off solver's Metal1 tables
+============================================================
 
 Route-10 met every grid bar on the rail-only solve (``make grid-rails``), but ``make grid-em`` failed on the
 sign-off solver's own tables at 8 VSS Metal1 segments, worst 1.121 of the bar at (419.57 to 423.74, 714.42 um).
 ``runs/grid-2`` traced this to the solver's pin model, which joins the rectangles of a cell's supply pin at one
 node, so that rails under packed scan flops conduct east to west like a strap and carry their neighbours'
-current through the gaps between flops. We changed the grid so that both solves pass.
+current through the gaps between flops. We looked for a grid with which both solves pass. Two Metal5 changes
+pass both solves on route-10's layout, but neither has yet given a routed block, so the flow keeps route-10's
+grid.
 
 Where the current crowds
 ------------------------
@@ -64,6 +66,8 @@ B: core Metal5 straps 6 um at      unchanged (the core straps    strap tracks fr
 from 4 um at eight rows            macro)                        the wide-metal space)
 C: stacks from a strap's own rail  unchanged                     unchanged                     about 4 tracks per
 up to the strap                                                                                stack
+D: candidate B in the west region  unchanged                     west region as B, channels    none
+only (x below 936.4 um)                                          unchanged
 ================================== ============================= ============================= =====================
 
 Six rows is the closest pitch at which VDD and VSS straps, each centred on a rail of its own net, stay three rows
@@ -115,11 +119,89 @@ widened Metal5 beside them. Candidate B passes both solves on both rails, with t
 bar on the sign-off tables. The remaining current at the worst sites is mostly the rail's own cells' current
 (44% at the worst site of route-7, ``runs/grid-2``), which the Metal5 straps do not carry.
 
-Candidate B is in ``flow/pdn.tcl``. It is judged at global route and in full by run route-11 below.
+Candidate B went into ``flow/pdn.tcl`` and was run in full as route-11, from a clean checkout of 9ad3ca0. Its
+placement and clock tree completed, but global route did not converge. The derated Metal5 resources fell from
+594,298 in route-10 to 373,285, the 50 extra iterations left overflow, and the router then took the
+non-default rule off the clock net ``net44276`` (``GRT-0273``), which would break the trunk rule, and started
+again. We stopped the run there. Route-10's global route guides show why. Of the gcells with Metal5 guides,
+those with more than 7 nets, about what a gcell keeps free between the new straps, are 2% in the west region
+(146 of 6,638) but 34% in column A's channels (4,216 of 12,294), 19% in column B's and 22% in the street,
+where the buses between the channels run.
+
+Candidate D keeps candidate B's straps in the west region, where every failing site lies, and route-10's straps
+between the macro rows. A strap on both pitches changes width at x = 936.4 um, 2 um west of the macro columns,
+and a strap on one pitch stops 1 um short of it.
+
+Candidate D, sign-off solver:
+
+.. code-block:: none
+
+    IR VDD: 513373 pins, worst 1.1945 V, drop 5.50 mV in the sign-off run, 9.14 mV = 0.761% at peak, 0.952% at 1.25 times peak (bar 2.0%)
+    EM VDD Metal1: ... worst ratio 0.850, 0 over
+    EM VDD Metal5: ... worst ratio 0.812, 0 over
+    IR VSS: 513361 pins, worst 0.0060 V, drop 6.01 mV in the sign-off run, 9.98 mV = 0.832% at peak, 1.040% at 1.25 times peak (bar 2.0%)
+    EM VSS Metal1: ... worst ratio 0.856, 0 over
+    EM VSS Metal5: ... worst ratio 0.891, 0 over
+
+========================================= ============== ==============
+Figure on route-10's layout               route-10 grid  candidate D
+========================================= ============== ==============
+Sign-off solver, Metal1 VDD worst         0.986          0.850
+Sign-off solver, Metal1 VSS worst         1.121 (8 over) 0.856
+Sign-off solver, Metal5 worst (VDD, VSS)  0.690, 0.708   0.812, 0.891
+Sign-off solver, drop at 1.25 x peak      1.014%, 1.153% 0.952%, 1.040%
+Rail-only, Metal1 worst (VDD, VSS)        0.660, 0.578   0.644, 0.604
+Rail-only, Metal5 worst (VDD, VSS)        0.728, 0.750   0.826, 0.907
+Rail-only, drop at 1.25 x peak            1.200%, 1.283% 1.098%, 1.125%
+========================================= ============== ==============
+
+Candidate D passes both solves on both rails. Its worst Metal1 sites are those of route-10 (the first at
+(417.62 to 423.74, 714.42 um), 0.856 on VSS). The stronger west region now sends more of its current to the
+south tap at 1/3, so the widened VSS strap west of that tap, at (924.38 to 971.78, 28.9 um), is the worst
+Metal5 segment, 0.891 on the sign-off tables and 0.907 on the rail-only solve, against 0.61 before.
+
+A fourth drawing, candidate D's 6 um straps at route-10's eight-row pitch, keeps more Metal5 for signals in
+the west region but leaves the sign-off tables' worst VSS Metal1 at 0.975, too close to the bar for a new
+layout, and was not run.
+
+Route-12: candidate D in full
+-----------------------------
+
+Route-12 ran ``make signoff RECORD=--record`` on a clean checkout of 47c6f27 with an empty build folder. It
+stopped at global route, when OpenROAD crashed (signal 11 in ``grt::GlobalRouter::removeNet``, called from
+``rsz::Resizer::removeBuffers``) while ``remove_buffer_chains`` removed the chained rebuffer cells of the setup
+repair. Up to that point:
+
+======================================== ================ ================
+Figure (slow setup, placement estimates) route-10         route-12
+======================================== ================ ================
+after global placement                   -0.065 ns        -0.159 ns
+after clock tree and repair              +0.008 ns        -0.103 ns
+global route, before repair              -0.423 ns        -1.428 ns
+global route, after setup repair         -0.034 ns, 2     -0.203 ns, 3
+                                         endpoints        endpoints
+Metal5 derated resources                 594,298          501,820
+global route overflow                    0                0
+chained rebuffer cells to remove         21               95
+======================================== ================ ================
+
+Global route converged, but the block was 1 ns further from setup before repair, and the setup repair left
+four times as many chained rebuffer cells. The placer is routability-driven, so the west region's smaller
+Metal5 capacity moves cells everywhere, and we have not separated that from the detours of the routes
+themselves.
+
+Routing the setup repair's buffers first, by ending the incremental route before the chains are removed and
+starting it again (commit 8fb8c8e), did not avoid the crash on route-12's clock-tree database. Removing the 95
+cells one at a time did not crash, but left the block at -5.938 ns after hold repair, so the removal itself
+was a loss there. The flow therefore went back to route-10's grid and global route (commit d37f172), and
+``make grid-em`` still fails on the sign-off tables with route-10's figures.
 
 Not run
 -------
 
-Candidate C was not solved. The VDD and VSS solves of a candidate ran on route-10's placement and routing,
-whose Metal5 signal wires overlap candidate B's wider straps; the solver reads supply nets only, so the overlap
-does not change the tables, but the full run is the first layout of candidate B.
+Candidate C was not solved, and candidate A was not taken to global route. The solves of a candidate ran on
+route-10's placement and routing, whose Metal5 signal wires overlap the wider straps. The solver reads the
+supply nets only, so the overlap does not change the tables, but a full run is the first layout of each
+candidate, and no candidate has reached detailed routing. Candidate D with the chain removal left out of
+global route was started on route-12's clock-tree database as a trial of whether its timing can be won back
+(see below).

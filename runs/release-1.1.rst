@@ -1,7 +1,7 @@
 release-1.1: the block of run route-10
 ======================================
 
-Release 1.1 is tag ``v1.1``. Its block is that of run route-10 (``runs/route-10``), a clean checkout's
+Release 1.1 is tag ``v1.1``, commit 137283f. Its block is that of run route-10 (``runs/route-10``), a clean checkout's
 ``make signoff RECORD=--record`` of commit ae31288 with an empty build folder. The tagged commit adds only
 records, README text, the wording of the ``grid_em`` pending row and the ``make drc-extra`` target to
 ae31288, so every stage input is the same and a clean checkout of the tag builds the same block.
@@ -64,6 +64,37 @@ GDS (the slow and fast corners read the same way):
     GDS LEF cta.lef: 222 pin shapes of 214 pins, 0 missing from the GDS
     GDS PASS
     PINS PASS 184 west pins in the neighbour's order, 28 north pins
+
+Rebuild on another machine
+--------------------------
+
+A clean checkout of 137283f, built with ``make signoff`` and an empty build folder on a second machine of 15
+cores, took 4 h 07 min and gave the same verdicts: ``SIGNOFF PASS cta: 29 passed`` (``lock`` not applicable,
+since no lock folder lay beside that checkout), and every own check and fault case passing except ``grid-em``,
+which failed on 8 VSS Metal1 segments. The synthesized netlist, power and IR figures were the same, and so was
+every stage figure up to global route (setup -0.111 ns, TNS -1.221 ns, no overflow). From detailed routing on
+the two builds differ: before the first ECO the rebuild read setup -0.780 ns and TNS -9.621 ns, where route-9
+read -0.963 ns and -9.76 ns, and its sizing ECO sized 25 drivers where route-9 sized 21.
+
+==================================== ================== ==============
+Figure                               route-10 (release) rebuild
+==================================== ================== ==============
+setup, ``func``, slow                +0.113 ns          +0.235 ns
+hold, fast                           +0.092 ns          +0.090 ns
+cell area                            1,267,810 um2      1,267,915 um2
+worst VSS Metal1, sign-off tables    1.121              1.130
+worst Metal5, rail-only              0.750              0.749
+==================================== ================== ==============
+
+So a rebuild on another machine reproduces the verdicts and the netlist up to global route, but not the routed
+layout and the figures that follow from it. The release's figures are those of its release run. On this machine
+detailed routing repeats exactly at its pinned eight threads: route-9 and route-10 gave the same final DEF. We
+routed route-10's global-route database once more with the C library's AVX, AVX2 and FMA code paths turned off
+(``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-AVX512F,-AVX,-FMA4``), and the router's log matched route-10's line
+for line, the times aside, through the first complete route and its first antenna round. So the math library's
+processor-dependent paths are not the cause, as far as that setting reaches OpenROAD's statically linked binary.
+We did not find the cause. A run on the second machine, at the same thread count and from the same global-route
+database, is the test that can show whether the detailed router itself differs between the two.
 
 Not run
 -------

@@ -63,18 +63,31 @@ the solver joins every rectangle of a cell's supply pin at one node through 1 mO
 packed flops carry the neighbouring rails' current through the gaps between flops (`runs/grid-2.rst`). The
 project's stand-in, `make grid-rails`, solves the same grid and powers with each supply pin reduced to its
 rail, and passes. `make grid-em`, which judges the sign-off solver's tables, fails on this run and is listed
-as a miss, not a pass.
+as a miss, not a pass. Core Metal5 straps of 6 um at six rows per rail pass both solves on route-10's layout
+(worst Metal1 0.856 with the change in the west region only), but neither the whole-core nor the west-region
+version has yet given a routed block: the first left global route unconverged (run route-11), the second was
+1 ns further from setup at global route and crashed OpenROAD in the buffer-chain removal (run route-12). The
+flow keeps route-10's grid (`runs/grid-3.rst`).
 
 ## Releases
 
-Release 1.1 is tag `v1.1`, the block of run route-10 (`runs/release-1.1.rst`). Its tagged commit changes no
-stage input of route-10's commit ae31288. `signoff run signoff/cta.toml --release` on route-10's results gave
+Release 1.1 is tag `v1.1`, commit 137283f, the block of run route-10 (`runs/release-1.1.rst`). That commit
+changes no stage input of route-10's commit ae31288. `signoff run signoff/cta.toml --release` on route-10's results gave
 `SIGNOFF PASS cta: 30 passed`, and `make views-check` passed on its views. It is **not signed off**, because
 `make grid-em` fails on the sign-off solver's tables (the `tool:` row above).
 
 Release 1.0 is tag `v1.0`, commit 7018950, built and judged by run route-5 (`runs/release-1.0.rst`,
 `runs/route-5.rst`). It is **not signed off**: sign-off ended `SIGNOFF OPEN` with setup (-0.605 ns),
 electrical limits and clock slew open, and the trunk rule, utilization (53.44%) and grid EM failing.
+
+A rebuild on another machine reproduces the verdicts and the netlist up to global route, but not the routed
+layout and the figures that follow from it. A clean checkout of 137283f built on a second machine of 15 cores
+(4 h 07 min) gave `SIGNOFF PASS cta: 29 passed` and the same own-check results, with setup +0.235 ns against
++0.113 ns, hold +0.090 ns against +0.092 ns, cell area 1,267,915 um2 against 1,267,810 um2, worst VSS Metal1 on
+the sign-off tables 1.130 against 1.121 and worst rail-only Metal5 0.749 against 0.750. The two builds part at
+detailed routing. On this machine detailed routing repeats exactly at its pinned eight threads, also with the
+C library's AVX, AVX2 and FMA paths turned off, so the cause was not found (`runs/release-1.1.rst`). A release's
+figures are those of its release run.
 
 No `MULTS` setting comes within 15% of the planned 31,000 instances: the tracker needs seven multipliers (six
 in the search for one Mahalanobis test a cycle, one in the filter) and about 10,500 cells of filter control.
@@ -116,11 +129,16 @@ Closed:
   solve and the peak-window power measurement, each with a case that must fail.
 - Release 1.1 (tag `v1.1`, run route-10) and release 1.0 (tag `v1.0`, run route-5), recorded in
   `runs/release-1.1.rst` and `runs/release-1.0.rst` with their `--release` runs.
+- An SRAM access monitor on the pins of all twelve macros in the project's own bench build, which CI runs on
+  all twelve bench runs with cases that must fail (`doc/verification.rst`). Sign-off's bench may not reach
+  inside the design, so its runs do not carry the monitor.
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
 Open (the block is not signed off while the first item stands):
 - `grid_em` (a `tool:` row): the sign-off solver's tables put 8 VSS Metal1 rail segments over the bar at
-  peak-window power, worst 1.121; the rail-only solve that stands in passes (see above).
+  peak-window power, worst 1.121; the rail-only solve that stands in passes (see above). Of the grid changes
+  tried in `runs/grid-3.rst`, the two that pass both solves have not yet routed, and design review row 20 is
+  open.
 - Four control mutants survive in sign-off (the --only lock,design,bench,coverage,mutants run of commit
   77aa768). `doc/verification.rst` gives for each the run outside sign-off that catches it, its equivalence
   argument, or its open review row.
@@ -145,8 +163,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/cta.toml --only lock,design,bench,coverage,mutants`, the model's self-checks, the
+twelve bench runs with the SRAM access monitor and the monitor's fault cases (`make bench-monitor-fault`), the
 four-state reset simulation, the flow through global placement (`make place`), `signoff run --early` on the
-placed database, and the floorplan check with its fault case. It takes about 9 minutes. Other targets:
+placed database, and the floorplan check with its fault case. It takes about 10 minutes. Other targets:
 
 | Target | Does |
 |---|---|
