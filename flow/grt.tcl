@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/4_cts.odb
+read_db $build/4_1_grid.odb
 design_settings
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)

@@ -59,18 +59,29 @@ pdngen -dont_add_pins
 # METAL5 STRAPS
 # pdngen builds no via stack from a rail up through a Metal5 strap of the rail's own net, so the core's Metal5
 # straps are drawn here, once the rails have their stacks to TopMetal1. Each strap lies centred on a rail of its
-# own net, 4 um wide at 30.24 um (eight rows) per rail, and joins TopMetal1 through the Metal5 pads of those
-# stacks. The straps stop 2 um short of each macro, where its own grid takes over.
+# own net and joins TopMetal1 through the Metal5 pads of those stacks. The straps stop 2 um short of each macro,
+# where its own grid takes over.
+#
+# Between the macro rows the straps are 4 um wide at 30.24 um (eight rows) per rail, since the channels' buses
+# need most of Metal5. The west region, which carries the block's largest east-west supply current to the taps
+# at 1/6 and 1/3 and uses little Metal5 for signals, has straps 6 um wide at 22.68 um (six rows) per rail. That
+# is as wide and as close as they can lie while they clear the other net's stack pads on the neighbouring rails
+# by the wide-metal space, and it gives twice the east-west conductance, which the rails under packed flops
+# otherwise share (runs/grid-3). A strap on both pitches changes width at the west edge of the macro columns,
+# and a strap on one pitch only stops 1 um short of that edge.
 set tech [ord::get_db_tech]
 set metal5 [$tech findLayer Metal5]
 set top_metal [$tech findLayer TopMetal1]
 set core [$block getCoreArea]
 set row [expr {round(3.78 * $dbu)}]
-set half_strap [expr {round(2.0 * $dbu)}]
 set clearance [expr {round(2.0 * $dbu)}]
 set macro_boxes {}
+set west_end [$core xMax]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+        set west_end [expr {min($west_end, [[$inst getBBox] xMin] - $clearance)}]
+    }
 }
 # The macro grids' Metal5 straps run on past the macro's halo to the far edge of the TopMetal1 strap that
 # they join, so a core strap keeps its clearance from those shapes as well as from the macro.
@@ -83,22 +94,72 @@ foreach net_name {VDD VSS} {
 }
 set core_straps {}
 
-foreach net_name {VDD VSS} first_row {1 4} {
-    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-    for {set y [expr {[$core yMin] + $first_row * $row}]} {$y + $half_strap <= [$core yMax]} {incr y [expr {8 * $row}]} {
-        set blocked {}
-        foreach box $macro_boxes {
-            if {[$box yMin] - $clearance < $y + $half_strap && [$box yMax] + $clearance > $y - $half_strap} {
-                lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+# The flow draws the grid twice. The placer's routability model reacts to the west region's Metal5 capacity by
+# moving cells over the whole die, which cost route-12 1 ns of setup, so placement and the clock tree see the
+# channels' straps in the west region as well (WEST_STRAPS unset). The grid with the west region's straps is
+# drawn on the same floorplan (WEST_STRAPS=1) and replaces the first after the clock tree (flow/grid.py).
+set channel_half [expr {round(2.0 * $dbu)}]
+if {![info exists ::env(WEST_STRAPS)] || !$::env(WEST_STRAPS)} {
+    foreach net_name {VDD VSS} first_row {1 4} {
+        set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+        for {set y [expr {[$core yMin] + $first_row * $row}]} {$y + $channel_half <= [$core yMax]} {incr y [expr {8 * $row}]} {
+            set blocked {}
+            foreach box $macro_boxes {
+                if {[$box yMin] - $clearance < $y + $channel_half && [$box yMax] + $clearance > $y - $channel_half} {
+                    lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+                }
+            }
+            set start [$core xMin]
+            foreach span [concat [lsort -integer -index 0 $blocked] [list [list [$core xMax] [$core xMax]]]] {
+                if {[lindex $span 0] > $start} {
+                    odb::dbSBox_create $wire $metal5 $start [expr {$y - $channel_half}] [lindex $span 0] [expr {$y + $channel_half}] STRIPE
+                    lappend core_straps [list $net_name $start [lindex $span 0] $y 0]
+                }
+                set start [expr {max($start, [lindex $span 1])}]
             }
         }
-        set start [$core xMin]
-        foreach span [concat [lsort -integer -index 0 $blocked] [list [list [$core xMax] [$core xMax]]]] {
-            if {[lindex $span 0] > $start} {
-                odb::dbSBox_create $wire $metal5 $start [expr {$y - $half_strap}] [lindex $span 0] [expr {$y + $half_strap}] STRIPE
-                lappend core_straps [list $net_name $start [lindex $span 0] $y 0]
+    }
+} else {
+    # Pieces by net and rail: y, half width, first and last x.
+    set west_half [expr {round(3.0 * $dbu)}]
+    set gap [expr {round(1.0 * $dbu)}]
+    foreach net_name {VDD VSS} first_row {1 4} {
+        set pieces {}
+        set channel_rails {}
+        for {set y [expr {[$core yMin] + $first_row * $row}]} {$y + $channel_half <= [$core yMax]} {incr y [expr {8 * $row}]} {
+            lappend channel_rails $y
+        }
+        set west_rails {}
+        for {set y [expr {[$core yMin] + $first_row * $row}]} {$y + $west_half <= [$core yMax]} {incr y [expr {6 * $row}]} {
+            lappend west_rails $y
+        }
+        foreach y $west_rails {
+            set end [expr {$y in $channel_rails ? $west_end : $west_end - $gap}]
+            lappend pieces [list $y $west_half [$core xMin] $end]
+        }
+        foreach y $channel_rails {
+            set begin [expr {$y in $west_rails ? $west_end : $west_end + $gap}]
+            lappend pieces [list $y $channel_half $begin [$core xMax]]
+        }
+
+        set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+        foreach piece $pieces {
+            lassign $piece y half_strap first last
+            set blocked {}
+            foreach box $macro_boxes {
+                if {[$box yMin] - $clearance < $y + $half_strap && [$box yMax] + $clearance > $y - $half_strap} {
+                    lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+                }
             }
-            set start [expr {max($start, [lindex $span 1])}]
+            set start $first
+            foreach span [concat [lsort -integer -index 0 $blocked] [list [list $last $last]]] {
+                set stop [expr {min([lindex $span 0], $last)}]
+                if {$stop > $start} {
+                    odb::dbSBox_create $wire $metal5 $start [expr {$y - $half_strap}] $stop [expr {$y + $half_strap}] STRIPE
+                    lappend core_straps [list $net_name $start $stop $y 0]
+                }
+                set start [expr {max($start, [lindex $span 1])}]
+            }
         }
     }
 }
@@ -168,6 +229,7 @@ foreach {edge x} $taps {
 # short of that stack.
 set reach [expr {round(120.0 * $dbu)}]
 set half_wide [expr {round(4.0 * $dbu)}]
+set narrowest_strap [expr {round(4.0 * $dbu)}]
 set spacing [expr {round(1.0 * $dbu)}]
 set metal1 [$tech findLayer Metal1]
 
@@ -179,7 +241,7 @@ foreach net_name {VDD VSS} other_name {VSS VDD} {
     set widened {}
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box getDX] < [$box getDY] || [$box getDY] < 2 * $half_strap} continue
+            if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box getDX] < [$box getDY] || [$box getDY] < $narrowest_strap} continue
             set middle [expr {([$box yMin] + [$box yMax]) / 2}]
             foreach {edge x} $tap_places {
                 set edge_y [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
@@ -394,4 +456,4 @@ foreach inst [$block getInsts] {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $build/2_2_pdn.odb
+write_db [expr {[info exists ::env(GRID_OUT)] ? $::env(GRID_OUT) : "$build/2_2_pdn.odb"}]
