@@ -170,14 +170,15 @@ The bench runs are described in :doc:`verification`.
      - Open. No test can cover it until then, and :doc:`verification` lists the mutant as unobservable.
    * - 20
      - On the sign-off solver's current tables, whose pin model joins the rectangles of a cell's supply pin,
-       the rails under packed scan flops in the west region carry part of the region's east-west current to
-       the taps at 1/6 and 1/3, and 8 VSS Metal1 segments are over the electromigration bar at peak (route-10,
-       worst 1.121 at (419.57 to 423.74, 714.42 um)). The rail-only solve passes.
+       the rails under packed scan flops in the west region carried part of the region's east-west current to
+       the taps at 1/6 and 1/3, and 8 VSS Metal1 segments were over the electromigration bar at peak (route-10,
+       worst 1.121 at (419.57 to 423.74, 714.42 um)). The rail-only solve passed.
      - serious
-     - Open. Core Metal5 straps of 6 um at six rows per rail pass both solves on route-10's layout, over the
-       whole core (worst 0.880) or in the west region only (0.856). Over the whole core global route did not
-       converge, and in the west region alone the block was 1 ns further from setup before repair at global
-       route and OpenROAD crashed while removing buffer chains. TopMetal1 at half the pitch put more current
-       on the rails (1.173). The flow keeps route-10's grid.
-     - runs/grid-3 (both solves of each candidate on route-10's layout, route-11 and route-12). Until a change
-       routes, ``make grid-em`` fails and the ``grid_em`` row stays pending.
+     - Core Metal5 straps 6 um wide at six rows per rail in the west region, twice the east-west conductance,
+       with the channels' straps unchanged at 4 um and eight rows, because the channels' buses need their
+       Metal5. No change across the SRAM strips and no new via stack. The placer moved cells over the whole
+       die when it saw the wider straps, so they replace the placement grid after the clock tree. The same
+       straps over the whole core left global route unconverged, and TopMetal1 at half the pitch put more
+       current on the rails.
+     - runs/grid-3 (both solves of each candidate on route-10's layout) and route-13 (``make grid-em`` and
+       ``make grid-rails`` on its own layout).

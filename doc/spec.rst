@@ -493,8 +493,10 @@ Power grid
 ----------
 
 Metal1 rails follow the rows and connect straight up to TopMetal1 straps, which run north to south, 14 um wide at
-a 60 um pitch per rail. Metal5 straps run east to west, 4 um wide at 30.24 um per rail (eight rows), each centred
-on a rail of its own net. Within 120 um of each supply tap the Metal5 straps are 8 um wide. Each Metal5 strap joins
+a 60 um pitch per rail. Metal5 straps run east to west, each centred on a rail of its own net. Between the macro
+rows they are 4 um wide at 30.24 um per rail (eight rows), since the channels' buses need most of Metal5. In the
+west region, which carries the largest east-west supply current and few Metal5 signals, they are 6 um wide at
+22.68 um per rail (six rows). Within 120 um of each supply tap the Metal5 straps are 8 um wide. Each Metal5 strap joins
 every TopMetal1 strap of its net that it crosses through an array of 4 x 16 TopVia1 cuts (two arrays on a widened
 strap), and every other rail through a stack of four cuts under each TopMetal1 strap of its net. Each SRAM has a Metal5
 grid of its own, with a VDD strap 9.45 um from its back edge (over the VDDARRAY! band) and straps crossing every
@@ -511,9 +513,15 @@ almost like a strap, and the neighbouring rails' current on its way to the taps 
 between flops. In route-7 a 6 um gap carried 1.04e-4 A of which its own cells drew 1.3e-5 A. The fingers of a
 pin meet only through the rail in silicon, so ``make grid-rails`` solves the same grid, powers and taps again
 with each cell's supply pin reduced to the rectangle that spans the cell, and judges it with the same script
-and bars as ``make grid-em``. The Metal1 figures of ``make grid-em`` are kept, and its pending row says why.
-Of the grid changes tried so far (``runs/grid-3``), the two that pass both solves on route-10's layout did not
-yet give a routed block.
+and bars as ``make grid-em``. Both solves judge the grid. The west region's wider and closer Metal5 straps
+leave the rails under packed flops so small a share of the east-west current that the sign-off solver's tables
+pass as well (``runs/grid-3``).
+
+The placer is routability-driven, and with the west region's straps in place it moved cells over the whole die
+and cost 1 ns of setup at global route (route-12). Placement and the clock tree therefore see the channels'
+straps in the west region too. ``flow/pdn.tcl`` draws both grids on the floorplan, and the stage after the
+clock tree (``flow/grid.py``) puts the final one in place of the first before global route. The west region's
+straps cover no cell pin and take only Metal5 tracks, which placement does not use.
 
 Clocking
 --------

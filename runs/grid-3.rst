@@ -6,8 +6,8 @@ sign-off solver's own tables at 8 VSS Metal1 segments, worst 1.121 of the bar at
 ``runs/grid-2`` traced this to the solver's pin model, which joins the rectangles of a cell's supply pin at one
 node, so that rails under packed scan flops conduct east to west like a strap and carry their neighbours'
 current through the gaps between flops. We looked for a grid with which both solves pass. Two Metal5 changes
-pass both solves on route-10's layout, but neither has yet given a routed block, so the flow keeps route-10's
-grid.
+pass both solves on route-10's layout. Over the whole core the change did not route, and in the west region
+alone it moved the placement and cost setup, until the flow put it in place only after the clock tree (route-13).
 
 Where the current crowds
 ------------------------
@@ -187,21 +187,31 @@ chained rebuffer cells to remove         21               95
 
 Global route converged, but the block was 1 ns further from setup before repair, and the setup repair left
 four times as many chained rebuffer cells. The placer is routability-driven, so the west region's smaller
-Metal5 capacity moves cells everywhere, and we have not separated that from the detours of the routes
-themselves.
+Metal5 capacity moves cells everywhere. The trial below separates that from the routes' own detours.
 
 Routing the setup repair's buffers first, by ending the incremental route before the chains are removed and
 starting it again (commit 8fb8c8e), did not avoid the crash on route-12's clock-tree database. Removing the 95
 cells one at a time did not crash, but left the block at -5.938 ns after hold repair, so the removal itself
-was a loss there. The flow therefore went back to route-10's grid and global route (commit d37f172), and
-``make grid-em`` still fails on the sign-off tables with route-10's figures.
+was a loss there. The flow went back to route-10's grid and global route (commit d37f172).
 
+Candidate D after the clock tree
+--------------------------------
+
+To separate the grid's own routing cost from the placement that it moved, candidate D's supply wiring replaced
+route-10's on route-10's clock-tree database, and the flow's global route ran on it. Before repair it read
+-0.420 ns against route-10's -0.423 ns, with no overflow, and the chain removal took 22 cells without a crash.
+So the west region's straps cost global route almost nothing, and route-12's loss came from the placement.
+
+The flow now draws both grids on the floorplan, route-10's for placement and the clock tree and candidate D's
+for the rest, and a stage after the clock tree (``flow/grid.py``) puts candidate D's supply wiring and pins in
+place of the first. Route-13 (``runs/route-13``) is the clean sign-off run of this flow. It passes sign-off
+with setup +0.279 ns and hold +0.092 ns, and ``make grid-em`` passes on its own layout: worst Metal1 0.853
+(VDD) and 0.861 (VSS), worst Metal5 0.893, on the sign-off tables. The ``grid_em`` pending row is gone.
 Not run
 -------
 
 Candidate C was not solved, and candidate A was not taken to global route. The solves of a candidate ran on
 route-10's placement and routing, whose Metal5 signal wires overlap the wider straps. The solver reads the
-supply nets only, so the overlap does not change the tables, but a full run is the first layout of each
-candidate, and no candidate has reached detailed routing. Candidate D with the chain removal left out of
-global route was started on route-12's clock-tree database as a trial of whether its timing can be won back
-(see below).
+supply nets only, so the overlap does not change the tables. A trial of candidate D on route-12's own placement
+with the chain removal left out of global route was stopped after its global route (setup -0.223 ns, hold
+-0.204 ns at fast), when the flow above replaced it.

@@ -36,6 +36,7 @@ route-9  sign-off   53,093  +0.113  0         +0.092     0        0        2,050
 route-10 sign-off   53,093  +0.113  0         +0.092     0        0        2,050,619    :doc:`route-10`
 route-11 global rt. 53,093  unread  not read  not read   stopped  not run  not read     :doc:`grid-3`
 route-12 global rt. 53,093  -0.203  not read  not read   0        not run  not read     :doc:`grid-3`
+route-13 sign-off   53,093  +0.279  0         +0.092     0        0        2,051,352    :doc:`route-13`
 ======== ========== ======= ======= ========= ========== ======== ======== ============ ===================
 
 Cells are synthesized cells before scan and repair. grt-1 was stopped after 66 minutes with its overflow not cleared. Area is the placed area of cells and macros, against a core of
@@ -50,7 +51,9 @@ full global route, which was rejected. route-2 and route-3 give their sign-off r
 route-3 meets hold but misses recovery by 0.454 ns at the slow corner. eco-2 gives the fresh global route of
 its rejected second ECO round. route-4 meets hold and recovery. route-5 is release 1.0 (``runs/release-1.0``). route-6 meets setup and hold. route-7 misses setup again but meets utilization, the SRAM pin limits and clock slew. route-8 misses setup at one endpoint, meets capacitance and port register skew, and has two open clock nets from its sizing ECO. route-9 passes every sign-off check once route-8's stale pending rows are removed, with the trunk rule met; only the grid_em tool row stays. route-10 repeats route-9 in one clean run of a later commit with the same stage inputs, gives the same layout and passes sign-off in that one run, and is release 1.1 (``runs/release-1.1``); the kit's extra DRC rule sets, run on route-9's GDS, found no marker. route-11 and route-12 were clean sign-off runs of two grid changes (``runs/grid-3``):
 route-11 was stopped when its global route did not converge, and route-12 stopped when OpenROAD crashed in the
-buffer-chain removal after its setup repair at global route, whose result its WNS gives. The clock-tree trials of runs/cts-2 and the
+buffer-chain removal after its setup repair at global route, whose result its WNS gives. route-13 puts the west
+region's grid in place after the clock tree, passes sign-off and every own check with an empty pending list,
+and is release 1.2 (``runs/release-1.2``). The clock-tree trials of runs/cts-2 and the
 estimate study of runs/corr-1 are not flow runs and have no row, nor have the studies of route-7's database in
 runs/eco-3 (the sizing ECO), runs/grid-2 (the solver's pin model) and runs/trunk-1 (the router's taper box), nor the trials of the sizing
 ECO's full route on route-8's database in runs/eco-4.
@@ -82,6 +85,8 @@ ECO's full route on route-8's database in runs/eco-4.
    route-9
    route-10
    grid-3
+   route-13
+   release-1.2
    release-1.1
    eco-3
    grid-2

@@ -7,81 +7,75 @@ targets with a 24-bit fixed-point Kalman filter. It sends the confirmed tracks o
 and critical alerts for targets about to cross the vehicle's path. It is one flat block in IHP SG13G2 at
 137.5 MHz with 12 SRAMs and memory BIST over APB.
 
-![Routed block, run route-9](doc/images/cta_routed_route9.png)
+![Routed block, run route-13](doc/images/cta_routed_route13.png)
 
-The picture shows run route-9: the six macro rows (blue) in two columns, with the 200 um street between them
+The picture shows run route-13: the six macro rows (blue) in two columns, with the 200 um street between them
 and a 100 um gap at the east edge, the west region beside the DSP edge, and the signal wiring on Metal2 to
-Metal5. Release 1.0's picture is `doc/images/cta_routed.png`, and the congestion map of its global route
-`doc/images/cta_congestion_grt.png`.
+Metal5. Release 1.0's picture is `doc/images/cta_routed.png`, route-9's `doc/images/cta_routed_route9.png`,
+and the congestion map of release 1.0's global route `doc/images/cta_congestion_grt.png`.
 
-## Closure run route-10
+## Sign-off run route-13
 
-Run route-10 (`runs/route-10.rst`) is a clean checkout's `make signoff RECORD=--record` with an empty build
-folder, of commit ae31288, whose `signoff/pending` holds only the `grid_em` `tool:` row. The sign-off command's
-verdict is `SIGNOFF PASS cta: 29 passed`, in that one run. The block is still **not signed off**, because one of
-the project's own checks, `make grid-em`, fails on the sign-off solver's tables, and that failure rests on the
-solver itself (the `tool:` row below). `make signoff` therefore exits with an error. The run repeats run route-9
-(`runs/route-9.rst`, commit e309fa1), since no stage input changed between the two commits. The flow's figures
-at every stage, the synthesized netlist and the final DEF are those of route-9, and the GDS differs only in its
-dates. Every figure in the table comes from run route-10 and equals route-9's, and the excerpts and the picture
-are route-9's files.
+Run route-13 (`runs/route-13.rst`) is a clean checkout's `make signoff RECORD=--record` with an empty build
+folder, of commit 5e772ee, whose `signoff/pending` is empty. The sign-off command's verdict is
+`SIGNOFF PASS cta: 29 passed`, every own check and every fault case passes, and `make signoff` exits 0. The
+block is **signed off**. The grid's west region has Metal5 straps of twice the conductance, which replace the
+placement grid after the clock tree, so that the sign-off solver's tables pass as well (`runs/grid-3.rst`).
+Every figure in the table comes from run route-13.
 
-| Target | Limit | Measured in route-10 (commit ae31288) | Source |
+| Target | Limit | Measured in route-13 (commit 5e772ee) | Source |
 |---|---|---|---|
 | Bench on RTL, 12 runs | all pass | all pass | sign-off `bench` |
 | Tracking cycles a frame (workload) | at most 32,768 | 21,717 | `bench_track_cycles` |
 | Ingress stall cycles (workload) | 0 | 0 | `bench_ingress_stall_cycles` |
 | Line and branch coverage | 90% each | 99.0% and 95.4% | sign-off `coverage` |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 16 of 20 in control (the --only lock,design,bench,coverage,mutants run of commit 77aa768) | sign-off `mutants` |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 16 of 20 in control | sign-off `mutants` |
 | Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size` |
 | Outline | die at most 4,004,600 um2 | 2,817.60 x 1,421.28 um, 4,004,599 um2 | sign-off `goals` |
-| Global route | no overflow | no overflow | `runs/route-10.rst` |
-| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup +0.113 ns, hold +0.092 ns, recovery +3.80 ns; removal and pulse width met | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | met: worst slew 0.520 ns against 0.595 ns at an SRAM input, worst load 57.2 fF against 64 fF at an SRAM output | sign-off `electrical` |
-| Clock slew at typical | at most 150 ps | 70 ps | sign-off `clocks` |
-| Port register skew at slow | at most 0.5 ns | clk 0.340 ns, pclk 0.009 ns | sign-off `clocks` |
+| Global route | no overflow | no overflow | `runs/route-13.rst` |
+| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup +0.279 ns, hold +0.092 ns, recovery +3.76 ns; removal and pulse width met | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | met: worst slew 0.496 ns against 0.595 ns at an SRAM input, worst load 62.2 fF against 64 fF at an SRAM output | sign-off `electrical` |
+| Clock slew at typical | at most 150 ps | 68 ps | sign-off `clocks` |
+| Port register skew at slow | at most 0.5 ns | clk 0.356 ns, pclk 0.011 ns | sign-off `clocks` |
 | Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
 | March BIST on the final netlist | pass | pass, 24 of 24 gate-level runs | sign-off `gatesim` |
-| Power at typical | none | 72.40 mW workload mean; peak window 121.17 mW, 1.6601 times the workload by the project's own measurement (72.99 mW) | sign-off `power`, `make peak-power` |
-| Static IR drop at peak | 1.6% | 0.811% VDD, 0.923% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-9-grid.txt` (equal in route-10) |
-| Static IR drop at 1.25 times peak | 2% | 1.014% VDD, 1.153% VSS on the sign-off solver's tables; 1.200% and 1.283% with rail-only pins (estimates) | `make grid-em`, `make grid-rails` |
-| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | rail-only pins: worst Metal1 0.660 of the bar, Metal5 0.750, all pass; sign-off solver's tables: 8 VSS Metal1 segments over, worst 1.121 (`tool:` row, estimates) | `make grid-rails`, `make grid-em` |
-| Routing, antennas | clean | clean, 0 of 81,640 nets open | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | clean; the kit's extra rule sets, run on route-9's GDS (the same layout), found no marker | sign-off `drc`, `lvs`; `make drc-extra` |
+| Power at typical | none | 72.53 mW workload mean; peak window 121.37 mW, 1.6598 times the workload by the project's own measurement (73.12 mW) | sign-off `power`, `make peak-power` |
+| Static IR drop at peak | 1.6% | 0.763% VDD, 0.833% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-13-grid.txt` |
+| Static IR drop at 1.25 times peak | 2% | 0.953% VDD, 1.041% VSS on the sign-off solver's tables; 1.100% and 1.127% with rail-only pins (estimates) | `make grid-em`, `make grid-rails` |
+| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | sign-off solver's tables: worst Metal1 0.861 of the bar, Metal5 0.893; rail-only pins: worst Metal1 0.644, Metal5 0.909; all pass (estimates) | `make grid-em`, `make grid-rails` |
+| Routing, antennas | clean | clean, 0 of 81,685 nets open | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | clean (main rules) | sign-off `drc`, `lvs` |
 | Clock trunk rule | double width and spacing | 0 of 452 trunk nets off the rule | `make trunk-rule` |
-| SRAM clock lead | inside the window its pins allow | all 12 inside, leads -0.097 to 0.593 ns at slow | `make clock-util` |
-| Utilization after routing | 53% | 52.41% | `make clock-util` |
-| Clock skew, register arrival spread at slow | no limit given | clk 1.053 ns, pclk 0.031 ns | `make clock-util` |
+| SRAM clock lead | inside the window its pins allow | all 12 inside, leads -0.098 to 0.592 ns at slow | `make clock-util` |
+| Utilization after routing | 53% | 52.43% | `make clock-util` |
+| Clock skew, register arrival spread at slow | no limit given | clk 1.054 ns, pclk 0.031 ns | `make clock-util` |
 | Scan: 8 chains, pclk alone, clk chains within one flop | met | 1,130 or 1,131 flops in chains 0 to 6, 77 pclk flops in chain 7 | `make check-scan` |
 | Scan shift through every chain | pass | pass on the final netlist | `make scan-shift` |
 | West pin order, floorplan, keep-outs | as doc/integration.rst | pass | `make check-floorplan`, `make views-check` |
 | No control output unknown after reset (four-state, Icarus) | none unknown | none unknown | `make reset-sim` |
 | Hand-off views | built and read back | GDS, LEF, Liberty, netlists, SPEF and SDC built; `make views-check` passes | `make views`, `make views-check` |
 
-The one open item is electromigration on the sign-off solver's tables, a `tool:` row in `signoff/pending`:
-the solver joins every rectangle of a cell's supply pin at one node through 1 mOhm, so the Metal1 rails under
-packed flops carry the neighbouring rails' current through the gaps between flops (`runs/grid-2.rst`). The
-project's stand-in, `make grid-rails`, solves the same grid and powers with each supply pin reduced to its
-rail, and passes. `make grid-em`, which judges the sign-off solver's tables, fails on this run and is listed
-as a miss, not a pass. Core Metal5 straps of 6 um at six rows per rail pass both solves on route-10's layout
-(worst Metal1 0.856 with the change in the west region only), but neither the whole-core nor the west-region
-version has yet given a routed block: the first left global route unconverged (run route-11), the second was
-1 ns further from setup at global route and crashed OpenROAD in the buffer-chain removal (run route-12). The
-flow keeps route-10's grid (`runs/grid-3.rst`).
+Four control mutants survive in sign-off's mutant run. `doc/verification.rst` gives for each the monitored
+bench run outside sign-off that catches it, its equivalence argument, or its open review row (the track age,
+which nothing reads). The kit's extra DRC rule sets did not run on this layout.
 
 ## Releases
 
-Release 1.1 is tag `v1.1`, commit 137283f, the block of run route-10 (`runs/release-1.1.rst`). That commit
-changes no stage input of route-10's commit ae31288. `signoff run signoff/cta.toml --release` on route-10's results gave
+Release 1.2 is tag `v1.2`, commit 5e772ee, the block of run route-13 (`runs/release-1.2.rst`). The commits
+after it add its records and change no stage input. `signoff run signoff/cta.toml --release` on route-13's
+results gave `SIGNOFF PASS cta: 30 passed`, and `make views-check` passed on its views. It is **signed off**.
+
+Release 1.1 is tag `v1.1`, commit 137283f, the block of run route-10 at commit ae31288
+(`runs/release-1.1.rst`). `signoff run signoff/cta.toml --release` on route-10's results gave
 `SIGNOFF PASS cta: 30 passed`, and `make views-check` passed on its views. It is **not signed off**, because
-`make grid-em` fails on the sign-off solver's tables (the `tool:` row above).
+`make grid-em` fails on the sign-off solver's tables. It stays buildable from its commit.
 
 Release 1.0 is tag `v1.0`, commit 7018950, built and judged by run route-5 (`runs/release-1.0.rst`,
 `runs/route-5.rst`). It is **not signed off**: sign-off ended `SIGNOFF OPEN` with setup (-0.605 ns),
 electrical limits and clock slew open, and the trunk rule, utilization (53.44%) and grid EM failing.
 
 A rebuild on another machine reproduces the verdicts and the netlist up to global route, but not the routed
-layout and the figures that follow from it. A clean checkout of 137283f built on a second machine of 15 cores
+layout and the figures that follow from it. A clean checkout of release 1.1 (137283f) built on a second machine of 15 cores
 (4 h 07 min) gave `SIGNOFF PASS cta: 29 passed` and the same own-check results, with setup +0.235 ns against
 +0.113 ns, hold +0.090 ns against +0.092 ns, cell area 1,267,915 um2 against 1,267,810 um2, worst VSS Metal1 on
 the sign-off tables 1.130 against 1.121 and worst rail-only Metal5 0.749 against 0.750. The two builds part at
@@ -118,34 +112,27 @@ Closed:
   above their bars, coverage and mutants in CI.
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), and the hand-off views with their reading checks
-  (`make views`, `make views-check`, on route-5, route-9 and route-10).
-- The sign-off command's checks: `SIGNOFF PASS cta` in one clean `make signoff` of commit ae31288 (run route-10, `runs/signoff.csv`
-  from route-10), with only the `grid_em` `tool:` row pending: timing in both modes at every corner, electrical
-  limits, clock slew and port skew, routing, LVS, parasitics, DRC (main rules), antennas, static IR drop,
-  power, equivalence to synthesis and to the RTL, gate-level BIST, crossings and constraints.
-- The kit's extra DRC rule sets (`make drc-extra`) on route-9's GDS, the layout of route-10: no marker.
-- The project's own checks on route-10: scan chains to the corrected rule, SRAM clock leads inside their derived
-  windows, utilization, trunk rule, scan shift, pin order and floorplan, four-state reset, the rail-only grid
-  solve and the peak-window power measurement, each with a case that must fail.
-- Release 1.1 (tag `v1.1`, run route-10) and release 1.0 (tag `v1.0`, run route-5), recorded in
-  `runs/release-1.1.rst` and `runs/release-1.0.rst` with their `--release` runs.
+  (`make views`, `make views-check`).
+- Sign-off: `SIGNOFF PASS cta` in one clean `make signoff` of commit 5e772ee (run route-13, `runs/signoff.csv`
+  from route-13) with an empty pending list, and every own check with its fault case passing: scan chains,
+  SRAM clock leads, utilization, trunk rule, scan shift, pin order and floorplan, four-state reset, grid
+  electromigration and IR drop on both the sign-off solver's tables and the rail-only solve, and the
+  peak-window power measurement.
+- Release 1.2 (tag `v1.2`, run route-13), signed off; releases 1.1 and 1.0, not signed off.
 - An SRAM access monitor on the pins of all twelve macros in the project's own bench build, which CI runs on
   all twelve bench runs with cases that must fail (`doc/verification.rst`). Sign-off's bench may not reach
   inside the design, so its runs do not carry the monitor.
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
-Open (the block is not signed off while the first item stands):
-- `grid_em` (a `tool:` row): the sign-off solver's tables put 8 VSS Metal1 rail segments over the bar at
-  peak-window power, worst 1.121; the rail-only solve that stands in passes (see above). Of the grid changes
-  tried in `runs/grid-3.rst`, the two that pass both solves have not yet routed, and design review row 20 is
-  open.
-- Four control mutants survive in sign-off (the --only lock,design,bench,coverage,mutants run of commit
-  77aa768). `doc/verification.rst` gives for each the run outside sign-off that catches it, its equivalence
-  argument, or its open review row.
-- `make grid-em` prints its failures on the sign-off tables and exits with an error, so `make signoff` ends
-  with an error while that row stands.
+Open:
+- Four control mutants survive in sign-off's mutant run (the --only lock,design,bench,coverage,mutants run of
+  commit 77aa768, and route-13). `doc/verification.rst` gives for each the run outside sign-off that catches
+  it, its equivalence argument, or its open review row (design review row 19: the track age is read by
+  nothing).
+- Not run on route-13: the kit's extra DRC rule sets, the DRC density rules, capture at speed, and the
+  four-state scan shift.
 
-The runs from route-6 to route-10 and what each fixed are in `runs/runs.rst`. route-8 met setup at all but one
+The runs from route-6 to route-13 and what each fixed are in `runs/runs.rst`. route-8 met setup at all but one
 endpoint and left two clock nets open from an incremental route of its sizing ECO; route-9's sizing ECO routes
 the whole block again with the trunk rule on and checks every net for pieces (`runs/eco-3.rst`,
 `runs/eco-4.rst`).
@@ -173,7 +160,7 @@ placed database, and the floorplan check with its fault case. It takes about 10 
 | `make drc-extra` | the kit's extra DRC rule sets on the GDS, which `make signoff` leaves out as a release does above 10,000 cells (about 3 hours) |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's hand-worked checks |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | flow stages, each saved under `build/cta/` and redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grid`, `grt`, `route`, `eco`, `final`, `gds`, `views` | flow stages, each saved under `build/cta/` and redone when the content of its inputs changes |
 | `make eco` | repair on the extracted routed block and route it again (`5_3_eco.odb`) |
 | `make eco2` | on the extraction of that route, size drivers, buffer single-drive gates, shorten delay cells on near-failing paths and repair hold, then route the whole block again with the trunk rule on and route any net in pieces again (`5_4_eco2.odb`), which `final` reads |
 | `make check-floorplan`, `check-scan` | hold the placed block to the floorplan and scan targets, each with a `-fault` target |
