@@ -393,7 +393,7 @@ Reset       Minimum low time               Effect of this reset alone
                                            ingress and the streamer are out of reset. The APB side answers
                                            every transfer with PSLVERR until the core is out of reset and
                                            the handshake is idle. SRAM contents are kept.
-``presetn`` 4 ``pclk`` cycles (80 ns)       Clears the APB side only. Core state and traffic are untouched.
+``presetn`` 4 ``pclk`` cycles (80 ns)      Clears the APB side only. Core state and traffic are untouched.
                                            A request that the core has already taken completes in the core
                                            and its response is discarded. The next transfer after the
                                            reset waits until the acknowledge of that request has fallen.
