@@ -34,6 +34,7 @@ module cta_ingress (
     logic        accept;
     logic        head_free;
     logic        skid_valid_next;
+    logic        flush;
 
     // FRAMING STATE
     logic        hunting_q;
@@ -59,17 +60,21 @@ module cta_ingress (
     logic        framing_pulse_q;
 
     // BUFFER CONTROL
+    // Cells already in the buffer when a BIST request holds the port keep flowing, so that a map whose last cell
+    // was accepted still completes. Only a cell 0 that would start a new map is dropped, with the cell behind it:
+    // that map can no longer complete. The restart at the end of the run empties the buffer.
     assign map_ready = ready_q & ~bist_hold & ~bist_restart;
     assign accept = map_valid & map_ready;
     assign head_free = ~head_valid_q | pop;
     assign skid_valid_next = ~head_free & (skid_valid_q | accept);
+    assign flush = bist_restart | (bist_hold & head_valid_q & new_map);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q <= 1'b0;
             head_valid_q <= 1'b0;
             skid_valid_q <= 1'b0;
-        end else if (bist_hold | bist_restart) begin
+        end else if (flush) begin
             ready_q <= 1'b1;
             head_valid_q <= 1'b0;
             skid_valid_q <= 1'b0;
@@ -92,12 +97,13 @@ module cta_ingress (
     end
 
     // FRAMING DECISION
-    // A cell 0 that would start a new map waits in the head while the tracker still holds that map's list.
+    // A cell 0 that would start a new map waits in the head while the tracker still holds that map's list, and is
+    // never passed on while a BIST request holds the port.
     assign head_first = head_q[24];
     assign in_map = ~hunting_q & (count_q != 15'd0);
     assign new_map = head_first & ~in_map;
-    assign blocked = new_map & list_busy[next_list_q];
-    assign pop = head_valid_q & ~blocked & ~bist_hold & ~bist_restart;
+    assign blocked = new_map & (list_busy[next_list_q] | bist_hold);
+    assign pop = head_valid_q & ~blocked & ~bist_restart;
     assign keep = pop & (head_first | in_map);
     assign framing_error = pop & ~hunting_q & (head_first ? in_map : ~in_map);
 
