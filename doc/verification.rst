@@ -23,7 +23,8 @@ Run (``+test=``)     What it shows
 ``bist``             BIST from idle passes, injected faults on two SRAMs give their fail bits, APB reads
                      during the run, tracking after it.
 ``bist_mid``         BIST requested in mid-map (the map is lost) and right after a map's last cell (its
-                     list is still sent). Both runs clear the tracks.
+                     list is still sent). Both runs clear the tracks. Then 12 BIST starts swept around the
+                     last cell of a map, from 4 cycles before its acceptance to 5 after (see below).
 ``regs``             Reset values, read-back, read-only and unmapped addresses, counter clear, and an APB
                      read right after reset with every unit idle.
 ``reset_core``       Core resets in the searches of 64 live tracks and 256 detections, 6,000 and 16,000
@@ -49,6 +50,35 @@ Run (``+test=``)     What it shows
 
 Besides the case data, the bench checks the stream protocols (``trk_data`` held while stalled, nothing accepted
 during a core reset, ``map_ready`` timing after reset), and has a watchdog.
+
+The sweep in ``bist_mid`` covers a BIST start that meets the end of a map. Each of its 12 trials is a map of
+births and a map of updates that raises alerts, sent back to back with the next map, with ``map_valid`` and
+``trk_ready`` high in every cycle. The ``BIST_CTRL`` write is aimed so that ``map_ready`` falls a chosen number of
+cycles from the acceptance of the second map's last cell. The trials take each offset from 4 cycles before to 5
+after in turn, and the two spare trials repeat 1 and 2 cycles after. The bench cannot see when the request
+reaches the core, so it takes ``map_ready`` to fall at the first clk edge a fixed lag after the setup phase of the
+write, and it learns the bounds of that lag from every BIST start made with ``map_ready`` high. It then picks the
+pclk edge of the setup phase and holds the stream back by up to 23 cycles at the start of the trial, so that the
+aimed fall lies well inside one clk cycle. A run fails if any offset of the sweep was not reached.
+
+Only what is counted at the ports decides a trial:
+
+- The last cell was accepted before ``map_ready`` fell. The map is complete, so its list and alerts must arrive
+  before ``map_ready`` rises again after the run.
+- It was not. The map was cut short and no list of it may appear.
+- In both cases the alert ports must be clear once the run is over. If the block accepted cell 0 of the next map
+  before the fall, that map is cut short as well, and the bench sends it again from cell 0 after the run, so the
+  stream and the model agree in every outcome.
+
+With the ingress of commit 3fed3b7, which cleared its skid buffer at the BIST request, the maps of the trials at
+1 and 2 cycles after the last cell are lost, and the run stops at the first of them::
+
+    BENCH FAIL bist_mid: last cell taken, map_ready fell at offset 1, but no list of the map came before the run
+
+All 12 trials pass on the present RTL, five of them with the map cut short. Every trial hit its aimed offset in
+runs with Verilator seeds 1 to 3 and ``clk`` periods from 6.9 to 7.65 ns. Near a period of 6.667 ns, where pclk
+is almost three clk cycles, the shift cannot move the phase, and two trials missed their aim there. The spare
+trials took up both misses.
 
 A reset inside a tracking pass is placed a fixed number of cycles after the map's last cell. Each live track's
 search tests every detection at one test a cycle, so with L tracks and D detections the first word of the list

@@ -31,6 +31,7 @@ APB_RESET_MID = 0x0F
 RESETS_BOTH = 0x10
 FIGURES = 0x11
 RESET_ACCESS = 0x12
+BIST_AT_END = 0x13
 END = 0xFF
 
 # TIMING BOUNDS
@@ -50,6 +51,11 @@ CORE_RESET_MIN = 16
 # read, 525 error, 526 and 527 the two phases of a gain issue, 542 drain, 551 second phase of the first
 # correction, 587 second phase of the first alert product, 598 write.
 PASS_RESET_DELAYS = (15, 18, 19, 20, 21, 22, 23, 522, 525, 526, 527, 542, 551, 587, 598)
+
+# BIST starts of bist_mid, from 4 cycles before to 5 after the acceptance of a map's last cell, with two
+# trials to spare in case the bench's first aims miss
+BIST_SWEEP = (4, 5)
+BIST_SWEEP_TRIALS = 12
 
 # With 64 tracks and 256 detections, resets early and late in the searches
 SEARCH_RESET_DELAYS = (6000, 16000)
@@ -270,6 +276,7 @@ class ListRecord:
     deliver_hi: int
     received: bool = False
     lost: bool = False
+    at_bist: bool = False
 
 
 def nominal_cells(record, words, bound):
@@ -624,6 +631,38 @@ class Case:
         self.bist = {"request_lo": self.t_lo, "request_hi": self.t_hi, "start_lo": start_lo, "start_hi": start_hi}
         self.apb_time()
 
+    # A BIST start aimed near the last cell of the map that the cells end with. The model takes the map as
+    # complete. The bench expects its list only when that cell was accepted before map_ready fell, and after the
+    # run it sends cell 0 of the next map again if the block took it before the run, so the stream goes on the
+    # same way in every outcome.
+    def bist_at_end(self, cells, before, after):
+        self.check_pending_write()
+        self.require(self.bist is None and self.mid_list is None, "BIST_AT_END inside a BIST run or SEND_MID_LIST")
+        self.require(0 < before < 16 and 0 < after < 16, "BIST_AT_END sweep out of range")
+        earlier = [record for record in self.lists if not (record.lost or record.received)]
+        self.feed(cells)
+        record = self.chain
+        self.require(self.map_end_at_position and record not in earlier,
+                     "BIST_AT_END must end at the last cell of a map")
+        for other in self.lists:
+            if other is not record and not (other.lost or other.received):
+                self.require(other.deliver_hi - other.end_hi < MAP_CELLS,
+                             f"list of map {other.frame.map_number} may still be in flight at the BIST start")
+        index = sum(not other.lost for other in self.lists) - 1
+        self.require(index < 1 << 12, "too many lists for BIST_AT_END")
+        record.at_bist = True
+        self.event(BIST_AT_END, index << 12 | before << 4 | after, cells)
+
+        self.block.apb_write(REGISTER["BIST_CTRL"].address, 0x1)
+        self.bist = {"request_lo": self.t_lo, "request_hi": self.t_hi + after + APB_MAX,
+                     "start_lo": max(self.t_lo + PIPELINE, record.deliver_lo),
+                     "start_hi": max(self.t_hi + after + APB_MAX + PIPELINE, record.deliver_hi)}
+        self.apb_time()
+        self.close_bist()
+        self.feed(1)
+        self.event(BIST_WAIT, 0, self.block.bist_status)
+        self.t_hi += 2 * APB_MAX + 100
+
     def bist_wait(self):
         self.check_pending_write()
         self.require(self.bist is not None, "BIST_WAIT with no run")
@@ -836,11 +875,28 @@ def bist_mid(case):
     case.bist_wait()
     case.send_to(after_second + MAP_CELLS)
     case.wait_lists()
+
+    # BIST starts swept around the last cell of a map. Each trial is a map of births and a map of updates that
+    # raises alerts, sent back to back with the map after it. That map is the next trial's first and is placed
+    # ahead of the run, since its cell 0 is sent at the end of the run.
+    scenes = [Scene(crossing_traffic(case.rng, 12, 0.0, 2)) for _ in range(BIST_SWEEP_TRIALS)]
+    start = after_second + MAP_CELLS
+    case.place(start, scenes[0].cells(0))
+    for trial, scene in enumerate(scenes):
+        case.place(start + MAP_CELLS, scene.cells(1))
+        following = scenes[trial + 1].cells(0) if trial + 1 < len(scenes) else {}
+        case.place(start + 2 * MAP_CELLS, following)
+        case.bist_at_end(start + 2 * MAP_CELLS - case.stream.position, *BIST_SWEEP)
+        start += 2 * MAP_CELLS
     case.end()
 
     frames = frames_of(case)
-    case.require(len(frames) == 5, "five lists expected")
+    case.require(len(frames) == 5 + 2 * BIST_SWEEP_TRIALS, "five lists and two for each trial expected")
     case.require(frames[2].live_before == 0 and frames[4].live_before == 0, "BIST did not clear the tracks")
+    for births in frames[7::2]:
+        case.require(births.live_before == 0, "a trial after a BIST run does not start from a clear tracker")
+    for updates in frames[6::2]:
+        case.require(updates.alert.warn, "a trial map raises no alert")
 
 
 def regs(case):
@@ -1372,6 +1428,8 @@ def summary(case):
         alert = frame.alert
         alert_text = f"{'W' if alert.warn else '-'}{'C' if alert.crit else '-'} {alert.track:2d}"
         fate = "lost" if record.lost else f"{len(frame.words)} words"
+        if record.at_bist:
+            fate += " if its last cell is taken"
         lines.append(f"  {frame.map_number:3d} {frame.detections:5d} {frame.movers:6d} {frame.dropped:7d} "
                      f"{frame.live_before:5d} {associations:5d} {len(frame.births):6d} {len(frame.deletions):7d} "
                      f"{frame.confirmed:9d}  {alert_text}  {fate}"

@@ -369,8 +369,14 @@ module cta_tb;
   logic        answer_error = 1'b0;
   bit          answer_aborted = 1'b0;
   int unsigned setup_cycle = 0;              // clk cycle count at the setup phase
+  real         setup_time = 0.0;
+  real         pclk_rise_time = 0.0;
   int unsigned answer_setup_cycle = 0;       // setup and pready of the last transfer answered
   int unsigned answer_cycle = 0;
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+  end
 
   always @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -393,6 +399,7 @@ module cta_tb;
             pwrite <= request_write;
             pwdata <= request_write ? request_data : data_random;
             setup_cycle = cycle;
+            setup_time = $realtime;
             apb_phase = 1;
           end
         end
@@ -717,6 +724,226 @@ module cta_tb;
     wait (lists_received >= target);
   endtask
 
+  // BIST AT THE END OF A MAP
+  // A trial aims its BIST_CTRL write at a chosen offset of the map_ready fall from the acceptance of a map's last
+  // cell. map_ready is taken to fall at the first clk edge after the setup phase plus a fixed lag, whose bounds
+  // are learnt from every BIST start made with map_ready high. The trial picks the pclk edge of the setup phase
+  // and holds the stream back by up to SHIFT_CYCLES cycles at its start, so that the bounds fall well inside one
+  // clk cycle. Only the offset counted at the ports decides the outcome, and a missed aim costs a trial.
+  localparam int SHIFT_CYCLES = 24;
+  real         lag_low = 0.0;                // ns
+  real         lag_high = 160.0;
+  bit          lag_armed = 1'b0;
+  int          sweep_low = 0;                // offsets in clk cycles, positive after the last cell
+  int          sweep_high = -1;
+  bit          sweep_reached [int];
+  int unsigned trials = 0;
+  int unsigned trials_lost = 0;
+
+  // The simulator rounds the half period to its time step, so the period in use is measured.
+  real         clk_rise_time = 0.0;
+  real         clk_step_ns = 0.0;
+
+  always @(posedge clk) begin
+    clk_step_ns = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  function automatic void learn_lag(input real setup, input real fall);
+    real low;
+    real high;
+    low = fall - clk_step_ns - setup;
+    high = fall - setup;
+    if (low > lag_low) begin
+      lag_low = low;
+    end
+    if (high < lag_high) begin
+      lag_high = high;
+    end
+
+    // A lag that moved starts the bounds again from this fall
+    if (lag_low >= lag_high) begin
+      lag_low = low;
+      lag_high = high;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (lag_armed && apb_phase != 0 && !map_ready) begin
+      learn_lag(setup_time, $realtime);
+      lag_armed = 1'b0;
+    end
+  end
+
+  function automatic void skip_list();
+    int unsigned length;
+    length = 0;
+    while (words_received + length < expected_word_count) begin
+      length++;
+      if (expected_words[words_received + length - 1][64]) begin
+        break;
+      end
+    end
+    words_received += length;
+    lists_received++;
+  endfunction
+
+  // The stream runs from the current position to the map's last cell and on into the next map with map_valid
+  // high in every cycle until map_ready falls. The cell offered then is held until the run is over. If the
+  // block took cell 0 of the next map before the fall, that map is cut short, so the bench sends it again
+  // from cell 0. The task ends when cell 0 of the next map has been taken after the run.
+  task automatic bist_at_end(input int unsigned cells, input int unsigned list_index, input int cycles_before,
+                             input int cycles_after);
+    int unsigned last;
+    int unsigned next_map;
+    int          target;
+    int          shift;
+    real         best_margin;
+    real         aimed_setup;
+    real         fall_time;
+    int          offset;
+    bit          offered;
+    bit          fallen;
+    bit          complete;
+    bit          next_cut;
+    bit          taken_after;
+    bit          done;
+    int unsigned ticket;
+    logic [31:0] saved_state;
+    int unsigned saved_index;
+    logic [31:0] saved_word;
+
+    last = stream_position + cells - 1;
+    next_map = last + 1;
+    sweep_low = -cycles_before;
+    sweep_high = cycles_after;
+    target = 1 + int'(trials % 2);
+    for (int value = sweep_high; value >= sweep_low; value--) begin
+      if (!sweep_reached.exists(value)) begin
+        target = value;
+      end
+    end
+    trials++;
+    saved_state = stream_state;
+    saved_index = override_index;
+    saved_word = stream_word;
+
+    // Aim
+    sending = 1'b1;
+    @(negedge clk);
+    best_margin = -PCLK_PERIOD_NS;
+    shift = 0;
+    aimed_setup = 0.0;
+    for (int candidate = 0; candidate < SHIFT_CYCLES; candidate++) begin
+      real fall;
+      real setup;
+      real margin;
+      fall = $realtime + (real'(candidate + int'(cells) - 1 + target) + 0.5) * clk_step_ns;
+      setup = fall - clk_step_ns / 2.0 - (lag_low + lag_high) / 2.0;
+      setup = pclk_rise_time + real'(longint'((setup - pclk_rise_time) / PCLK_PERIOD_NS)) * PCLK_PERIOD_NS;
+      margin = fall - setup - lag_high;
+      if (setup + lag_low - (fall - clk_step_ns) < margin) begin
+        margin = setup + lag_low - (fall - clk_step_ns);
+      end
+      if (margin > best_margin) begin
+        best_margin = margin;
+        shift = candidate;
+        aimed_setup = setup;
+      end
+    end
+    ticket = apb_requests + 1;
+    fork
+      begin
+        #(aimed_setup - 0.75 * PCLK_PERIOD_NS - $realtime);
+        bist_start(1'b0, 32'h1);
+      end
+    join_none
+    for (int idle = 0; idle < shift; idle++) begin
+      map_valid = 1'b0;
+      map_data = data_random;
+      @(negedge clk);
+    end
+
+    // Stream
+    offered = 1'b0;
+    fallen = 1'b0;
+    complete = 1'b0;
+    next_cut = 1'b0;
+    taken_after = 1'b0;
+    done = 1'b0;
+    while (!done) begin
+      if (!offered) begin
+        data_random = xorshift(data_random);
+        map_valid = 1'b1;
+        map_data = stream_word;
+        offered = 1'b1;
+      end
+
+      @(posedge clk);
+
+      if (!fallen && !map_ready) begin
+        `CHECK(apb_answers >= ticket || apb_requests >= ticket && apb_phase != 0,
+              $sformatf("map_ready fell at clk cycle %0d, before the setup phase of the trial's BIST_CTRL write",
+                        cycle));
+        fallen = 1'b1;
+        fall_time = $realtime;
+        offset = int'(stream_position) - int'(last);
+        complete = stream_position > last;
+        next_cut = stream_position > next_map;
+        learn_lag(setup_time, fall_time);
+        sweep_reached[offset] = 1'b1;
+        `CHECK(lists_received == list_index && !list_open,
+              $sformatf("%0d lists had arrived when map_ready fell, expected %0d before the trial's map",
+                        lists_received, list_index));
+        if (!complete) begin
+          skip_list();
+          trials_lost++;
+        end
+        $display("BIST at end: trial %0d aimed at %0d, map_ready fell at %0d from the last cell, clk cycle %0d, %s",
+                 trials, target, offset, cycle, complete ? "list expected" : "map cut short");
+      end
+      if (!fallen && apb_answers >= ticket) begin
+        fail($sformatf("map_ready did not fall before pready of the trial's BIST_CTRL write (clk cycle %0d)", cycle));
+      end
+
+      if (map_valid && map_ready && rst_n) begin
+        if (fallen && !taken_after) begin
+          taken_after = 1'b1;
+          `CHECK({alert_crit, alert_warn, alert_track} == 8'd0, "the alert ports are not clear after the BIST run");
+          if (complete) begin
+            `CHECK(lists_received > list_index,
+                  $sformatf("last cell taken, map_ready fell at offset %0d, but no list of the map came before the run",
+                            offset));
+          end
+        end
+        done = fallen && stream_position == next_map;
+        offered = 1'b0;
+        stream_position++;
+        form_stream_word();
+        if (!fallen && stream_position == next_map) begin
+          saved_state = stream_state;
+          saved_index = override_index;
+          saved_word = stream_word;
+        end
+        if (taken_after && next_cut) begin
+          next_cut = 1'b0;
+          stream_position = next_map;
+          stream_state = saved_state;
+          override_index = saved_index;
+          stream_word = saved_word;
+        end
+      end
+
+      if (!done) begin
+        @(negedge clk);
+      end
+    end
+    sending = 1'b0;
+    fork
+      stop_stream();
+    join_none
+  endtask
+
   // A timed run starts on an idle block. Its request reached the core between the setup phase and pready of
   // the BIST_CTRL write, and each BIST_STATUS read samples between its own, so the bounds below hold for
   // any synchronizer delay.
@@ -725,7 +952,9 @@ module cta_tb;
   int unsigned bist_request_answer = 0;
 
   task automatic bist_start(input bit timed, input logic [31:0] control);
+    lag_armed = control[0] && map_ready;
     apb_write_checked(ADDRESS_BIST_CTRL, control);
+    lag_armed = 1'b0;
     if (timed) begin
       bist_timed = 1'b1;
       bist_request_setup = answer_setup_cycle;
@@ -815,6 +1044,14 @@ module cta_tb;
           $sformatf("received %0d lists, expected %0d", lists_received, expected_list_count));
     `CHECK(words_received == expected_word_count,
           $sformatf("received %0d track words, expected %0d", words_received, expected_word_count));
+    if (trials != 0) begin
+      for (int value = sweep_low; value <= sweep_high; value++) begin
+        `CHECK(sweep_reached.exists(value),
+              $sformatf("no BIST_AT_END trial had map_ready fall %0d cycles from the last cell", value));
+      end
+      $display("BIST at end: %0d trials, %0d maps cut short, offsets %0d to %0d reached", trials, trials_lost,
+               sweep_low, sweep_high);
+    end
     $display("cells %0d, lists %0d, words %0d, lists cut %0d, words discarded %0d, cycles %0d, checks %0d",
              cells_accepted, lists_received, words_received, lists_cut, words_discarded, cycle, checks);
     if (!failed) begin
@@ -911,6 +1148,7 @@ module cta_tb;
         8'h10: resets_both(arg1);
         8'h11: print_figures();
         8'h12: core_reset_access(arg0[11:0], arg1);
+        8'h13: bist_at_end(arg1, arg0[23:12], int'(arg0[7:4]), int'(arg0[3:0]));
         8'hFF: finish_run();
         default: fail($sformatf("events.hex line %0d has the unknown operation %02h", index, op));
       endcase
