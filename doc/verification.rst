@@ -52,14 +52,15 @@ Besides the case data, the bench checks the stream protocols (``trk_data`` held 
 during a core reset, ``map_ready`` timing after reset), and has a watchdog.
 
 The sweep in ``bist_mid`` covers a BIST start that meets the end of a map. Each of its 12 trials is a map of
-births and a map of updates that raises alerts, sent back to back with the next map, with ``map_valid`` and
-``trk_ready`` high in every cycle. The ``BIST_CTRL`` write is aimed so that ``map_ready`` falls a chosen number of
-cycles from the acceptance of the second map's last cell. The trials take each offset from 4 cycles before to 5
-after in turn, and the two spare trials repeat 1 and 2 cycles after. The bench cannot see when the request
-reaches the core, so it takes ``map_ready`` to fall at the first clk edge a fixed lag after the setup phase of the
-write, and it learns the bounds of that lag from every BIST start made with ``map_ready`` high. It then picks the
-pclk edge of the setup phase and holds the stream back by up to 23 cycles at the start of the trial, so that the
-aimed fall lies well inside one clk cycle. A run fails if any offset of the sweep was not reached.
+births and a map of updates that raises alerts, sent back to back with the next map. The ``BIST_CTRL`` write is
+aimed so that ``map_ready`` falls a chosen number of cycles from the acceptance of the second map's last cell.
+The trials take each offset from 4 cycles before to 5 after in turn, and the two spare trials repeat 1 and 2
+cycles after. The bench cannot see when the request reaches the core, so it takes ``map_ready`` to fall at the
+first clk edge a fixed lag after the setup phase of the write, and it learns the bounds of that lag from every
+BIST start made with ``map_ready`` high. It then picks the pclk edge of the setup phase and holds the stream back
+by up to 23 cycles at the start of the trial (after cell 0 of the births map, which the trial before has sent),
+so that the aimed fall lies well inside one clk cycle. From there on ``map_valid`` and ``trk_ready`` are high in
+every cycle until ``map_ready`` falls. A run fails if any offset of the sweep was not reached.
 
 Only what is counted at the ports decides a trial:
 
@@ -76,9 +77,10 @@ With the ingress of commit 3fed3b7, which cleared its skid buffer at the BIST re
     BENCH FAIL bist_mid: last cell taken, map_ready fell at offset 1, but no list of the map came before the run
 
 All 12 trials pass on the present RTL, five of them with the map cut short. Every trial hit its aimed offset in
-runs with Verilator seeds 1 to 3 and ``clk`` periods from 6.9 to 7.65 ns. Near a period of 6.667 ns, where pclk
-is almost three clk cycles, the shift cannot move the phase, and two trials missed their aim there. The spare
-trials took up both misses.
+runs at 7.27 ns with Verilator seeds 1 to 3 and at ``clk`` periods of 6.9, 7.123, 7.2, 7.31, 7.5 and 7.6543 ns.
+At 6.6667 ns, where pclk is almost exactly three clk cycles, the hold-back cannot move the phase, and two trials
+missed their aim. The spare trials took up both misses. In sign-off's bench check the twelve runs took 11.3 s together, ``bist_mid`` 2.5 s
+of it.
 
 A reset inside a tracking pass is placed a fixed number of cycles after the map's last cell. Each live track's
 search tests every detection at one test a cycle, so with L tracks and D detections the first word of the list
