@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A
 second reading of the plan added four cases (rows 12 to 15), rows 16 and 17 were found while the
-specification was written, row 18 by the first global routes of the full block, row 19 by the mutant runs and
-row 20 by the grid solves of the closure runs. Each row names the bench run (``+test=NAME``) or the layout run that covers it.
+specification was written, row 18 by the first global routes of the full block, row 19 by the mutant runs,
+row 20 by the grid solves of the closure runs and row 21 by a sweep of BIST requests across a map's last cell
+after release 1.2. Each row names the bench run (``+test=NAME``) or the layout run that covers it.
 The bench runs are described in :doc:`verification`.
 
 .. list-table::
@@ -182,3 +183,15 @@ The bench runs are described in :doc:`verification`.
        current on the rails.
      - runs/grid-3 (both solves of each candidate on route-10's layout) and route-13 (``make grid-em`` and
        ``make grid-rails`` on its own layout).
+   * - 21
+     - A BIST request that dropped ``map_ready`` one or two cycles after a map's last cell was accepted found
+       that cell still in the ingress skid buffer and discarded it. The map was complete at the port but was
+       never tracked, its list and alerts were never sent, and map numbers restarted after the run. The
+       ``bist_mid`` sweep fails on the ingress of release 1.2 at offset 1, and at offset 2 as well when the
+       run is let go on past the first failure.
+     - serious
+     - The skid buffer keeps passing cells on while the request holds the port. Only a cell 0 that would
+       start a new map is dropped, with the cell behind it, because that map can no longer complete. The
+       restart at the end of the run still empties the buffer.
+     - ``bist_mid`` (BIST requests swept cycle by cycle from 4 cycles before to 5 after the acceptance of a
+       map's last cell) and route-14.

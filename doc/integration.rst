@@ -460,7 +460,8 @@ no port other than the APB and ``clk``.
 
 #. Write ``0x0000_0001`` to ``BIST_CTRL`` (0x048). The block drops ``map_ready`` at once, lets the pipeline
    drain, lets a complete list that is waiting be tracked and sent, then clears the live tracks and the alerts.
-   A map that is streaming is lost.
+   A map whose last cell has been accepted is tracked and sent like any other, and a map that is still
+   streaming is lost.
 #. Poll ``BIST_STATUS`` (0x04C) until bit 1 (done) is set. Bit 0 is high while the run is pending or running,
    as is bit 1 of ``STATUS``. On an idle block the run ends 15,360 to 15,700 ``clk`` cycles after the request
    reaches the core (112 to 114 us at 137.5 MHz).

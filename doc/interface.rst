@@ -101,8 +101,9 @@ A late detection of map N while map N+1 starts   Written to list N mod 2, becaus
 Track-list receiver stalls                       Up to about 27,000 cycles costs nothing. Longer, the next map's
                                                  predict waits and, once both lists are taken, ``map_ready`` falls
                                                  at cell 0 of the map after.
-BIST start during a map                          ``map_ready`` falls at once. The map is lost, the map before it
-                                                 is tracked and sent, and ingress hunts after the run.
+BIST start during a map                          ``map_ready`` falls at once. A map whose last cell was accepted
+                                                 is tracked and sent. A map still streaming is lost, the map
+                                                 before it is tracked and sent, and ingress hunts after the run.
 Two tracks gate the same detection               The earlier slot claims it. The later slot takes its next best.
 Two detections at the same d2                    The lower list index wins.
 ================================================ ==================================================================

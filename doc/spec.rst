@@ -359,7 +359,9 @@ Memory BIST
 
 Writing 1 to ``BIST_CTRL`` bit 0 requests a BIST run. The block drops ``map_ready`` at once, lets the pipeline
 drain, lets a complete list that is waiting be tracked, and waits until the last word of the track list has been
-accepted. It then clears the live and confirmed vectors and the alerts, and runs March C- over the twelve SRAMs
+accepted. Cells accepted before ``map_ready`` falls still enter the pipeline, so a map whose last cell was
+accepted is complete and its list is tracked and sent. A new map whose cell 0 has not yet left ingress can no
+longer complete and is dropped. The block then clears the live and confirmed vectors and the alerts, and runs March C- over the twelve SRAMs
 one after the other, in the order of the ``BIST_STATUS`` fail mask, through their BIST ports::
 
     up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)

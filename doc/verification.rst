@@ -197,8 +197,9 @@ streamer. It did not run with ``test_mode`` high, and ``alert_crit`` stayed low 
 Mutant survivors
 ----------------
 
-The same four control mutants survive in sign-off's mutant run. One is caught by the monitored bench, two are
-equivalent to the design, and one changes a field that nothing reads.
+The same four control mutants survive in sign-off's mutant run, and since the ingress change of commit 0f603cf
+one more in the draw over all modules. One is caught by the monitored bench, three are equivalent to the design,
+and one changes a field that nothing reads.
 
 ``u_track.list_re`` without reset (caught outside sign-off)
     After a core reset in a search the enable stays high, and ``list_rsel`` returns to 0, so ``u_list0`` is read
@@ -269,6 +270,19 @@ A bit of ``age_q + 1`` inverted (unobservable)
 
     So the mutant's register equals the design's at every use. All twelve runs also pass on a copy with the
     mutation.
+
+Bit 2 of the ``UPDATE_ERROR`` label inverted for ``u_filter.round_q`` (equivalent)
+    The mutant compares the step with code 12, which is never entered, so ``round_q`` keeps its value in
+    ``UPDATE_ERROR`` instead of being cleared. That value is always 0:
+
+    #. ``round_q`` is cleared by the core reset, in ``PREDICT_INNOVATION``, in ``UPDATE_ERROR`` and in every
+       cycle of ``UPDATE_DRAIN``. It is counted up only in ``UPDATE_ISSUE``, and no other step writes it.
+    #. ``UPDATE_ISSUE`` is left only for ``UPDATE_DRAIN``, which lasts eight cycles. So ``round_q`` is non-zero
+       only in ``UPDATE_ISSUE`` and in the first cycle of ``UPDATE_DRAIN``.
+    #. ``UPDATE_ERROR`` is entered only from ``UPDATE_READ``, so ``round_q`` is 0 on entry, and the clear there
+       writes the value it already has.
+
+    All twelve runs pass on a copy without that clear (built with ``BENCH_REPLACEMENT``).
 
 The run with a core reset in the middle of a search with 64 tracks and 256 detections caught none of the last
 three either. It is kept in ``reset_core``, because no other run resets the core in a search, and it is the run
