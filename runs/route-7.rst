@@ -1,5 +1,5 @@
 route-7: tie cells shared, clock buffers off shared rails, SRAM pins buffered
-==========================================================================
+=============================================================================
 
 This run took one fix for each open class of route-6 whose cause the route-6 database showed (commit 9df0577):
 

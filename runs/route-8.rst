@@ -1,5 +1,5 @@
 route-8: sizing ECO, clock drivers moved to far registers, corrected trunk allowance, rail-only grid solve
-=========================================================================================================
+==========================================================================================================
 
 This run took the fixes for route-7's open classes (commit 1c71cba):
 

@@ -1,5 +1,5 @@
 trunk-1: default-width stubs on clock trunks lie in the router's taper box
-=========================================================================
+==========================================================================
 
 route-7's ``make trunk-rule`` failed 100 of 454 trunk nets, each with Metal2 at 0.2 um beyond the check's
 allowance of 1.74 um round the pin (three Metal1 pitches and one Metal2 pitch).
