@@ -45,8 +45,9 @@ global_route -end_incremental -congestion_report_file $build/grt_congestion_repa
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+# The chained rebuffer cells stay until the ECO. Removed here on route-14's clock-tree database, they left the
+# stage at -0.574 ns after hold repair, against -0.289 ns with them kept.
 repair_timing -setup -setup_margin 0.02
-remove_buffer_chains
 # A hold margin of 30 ps left 13 paths into SRAM data inputs 64 ps short at the fast corner on extracted wires
 # (runs/route-1), so the margin is 80 ps.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

@@ -66,7 +66,12 @@ proc remove_buffer_chains {} {
         set downstream [expr {[llength $loads] == 1 && [string match "rebuffer*" [[[lindex $loads 0] getInst] getName]]}]
         if {$upstream || $downstream} { lappend names [$inst getName] }
     }
-    if {[llength $names]} { remove_buffers {*}$names }
+    # One call a cell: a single call for many cells crashed OpenROAD in GlobalRouter::removeNet inside an
+    # incremental global route (route-12, route-14). An empty or unknown name would remove every buffer.
+    set block [ord::get_db_block]
+    foreach name $names {
+        if {[$block findInst $name] ne "NULL"} { remove_buffers $name }
+    }
     puts "FLOW chained rebuffer cells removed: [llength $names]"
 }
 
