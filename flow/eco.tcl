@@ -58,8 +58,9 @@ remove_fillers
 global_route -start_incremental
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_electrical
+# The chained rebuffer cells are kept. Removing them one call a cell inside this incremental route stopped
+# with GRT-0703 on route-14, after the setup repair had already reached +0.056 ns.
 repair_timing -setup -setup_margin 0.05
-remove_buffer_chains
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 sram_hold_margin
 repair_timing -hold -hold_margin 0.08
