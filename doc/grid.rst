@@ -6,56 +6,58 @@ rails of the cells and the Metal4 supply stripes of the twelve SRAMs. TopMetal1 
 Metal5 straps east to west, and every rail joins the TopMetal1 straps of its net through a stack of vias. The
 grid is built by ``flow/pdn.tcl``. TopMetal2 is left to the chip, which joins the taps from above.
 
-Sign-off figures of route-13
+Sign-off figures of route-14
 ----------------------------
 
-Route-13 (``runs/route-13``) is release 1.2, a clean checkout's sign-off run of commit 5e772ee. Its grid has
-the west region's 6 um Metal5 straps at six rows described below under grid changes. The figures are at peak
-power, 121.37 mW at typical over map 2's peak window, 1.6598 times the sign-off run's 72.53 mW (``make
-peak-power``). They rest on the SRAMs' typical-only models and the SRAMs' abstracts, so they are estimates. The
-sign-off solver joins the rectangles of each cell's supply pin, and the rail-only solve (``make grid-rails``)
-reduces each pin to its rail. The excerpts are ``runs/route-13-grid.txt`` and ``runs/route-13-grid-rails.txt``.
+Route-14 (``runs/route-14``) is release 1.3, a clean checkout's sign-off run of commit 7144768. Its grid has
+the west region's 6 um Metal5 straps at six rows described below under grid changes, as route-13 had. The
+figures are at peak power, 121.50 mW at typical over map 2's peak window, 1.6606 times the sign-off run's
+72.57 mW (``make peak-power``). They rest on the SRAMs' typical-only models and the SRAMs' abstracts, so they
+are estimates. The sign-off solver joins the rectangles of each cell's supply pin, and the rail-only solve
+(``make grid-rails``) reduces each pin to its rail. The excerpts are ``runs/route-14-grid.txt`` and
+``runs/route-14-grid-rails.txt``.
 
 =================== ============== ============== ============== ==============
 Worst ratio to the  VDD, sign-off  VDD, rail-only VSS, sign-off  VSS, rail-only
 bar at peak         tables         solve          tables         solve
 =================== ============== ============== ============== ==============
-Metal1              0.853          0.644          0.861          0.605
-Via1, Via2, Via3    0.191          0.194          0.211          0.214
-Metal4              0.073          0.072          0.549          0.539
-Via4                0.360          0.354          0.276          0.273
-Metal5              0.814          0.828          0.893          0.909
-TopVia1             0.322          0.317          0.303          0.300
-TopMetal1           0.376          0.390          0.397          0.410
+Metal1              0.879          0.609          0.789          0.533
+Via1, Via2, Via3    0.191          0.172          0.213          0.215
+Metal4              0.072          0.072          0.554          0.546
+Via4                0.357          0.351          0.274          0.270
+Metal5              0.816          0.830          0.896          0.910
+TopVia1             0.319          0.314          0.301          0.297
+TopMetal1           0.379          0.392          0.400          0.412
 =================== ============== ============== ============== ==============
 
 =========================== ============== ============== ============== ==============
 Static drop                 VDD, sign-off  VDD, rail-only VSS, sign-off  VSS, rail-only
 =========================== ============== ============== ============== ==============
-at peak                     0.763%         0.880%         0.833%         0.902%
-at 1.25 times peak (bar 2%) 0.953%         1.100%         1.041%         1.127%
+at peak                     0.764%         0.848%         0.810%         0.894%
+at 1.25 times peak (bar 2%) 0.955%         1.060%         1.012%         1.117%
 =========================== ============== ============== ============== ==============
 
-The worst Metal1 sites are those of route-10, on the VDD rail at y = 136.08 um near x = 285 um and the VSS rail
-at y = 714.42 um from x = 417.62 to 423.74 um. The worst Metal5 segment is the widened VSS strap west of the
-south tap at 1/3, (924.38 to 971.78, 28.9 um), which the stronger west region now feeds.
+The worst Metal1 site on the sign-off tables is on the VDD rail at y = 249.48 um from x = 225.14 to 227.06 um,
+in the west region. The worst Metal5 segment is the widened VSS strap west of the south tap at 1/3, (924.38 to
+971.78, 28.9 um), as in route-13.
 
-Tap currents, from route-13's sign-off IR tables at the workload power (``make views-taps``) and at peak (times
-1.6598):
+Tap currents, from route-14's sign-off IR tables at the workload power (``make views-taps``) and at peak (times
+1.6606):
 
 ===== ======== ============ ============ ============ ============
 Edge  Position VDD workload VDD peak     VSS workload VSS peak
 ===== ======== ============ ============ ============ ============
-north 1/6      16.66 mA     27.65 mA     17.64 mA     29.28 mA
-north 1/2      13.81 mA     22.92 mA     13.56 mA     22.51 mA
-north 5/6      10.29 mA     17.08 mA     9.32 mA      15.47 mA
-south 1/3      12.04 mA     19.98 mA     10.68 mA     17.73 mA
-south 2/3      7.65 mA      12.70 mA     9.25 mA      15.35 mA
-total          60.45 mA     100.33 mA    60.45 mA     100.33 mA
+north 1/6      16.78 mA     27.86 mA     17.76 mA     29.49 mA
+north 1/2      13.67 mA     22.70 mA     13.42 mA     22.29 mA
+north 5/6      10.43 mA     17.32 mA     9.39 mA      15.59 mA
+south 1/3      11.99 mA     19.91 mA     10.64 mA     17.67 mA
+south 2/3      7.60 mA      12.62 mA     9.26 mA      15.38 mA
+total          60.47 mA     100.42 mA    60.47 mA     100.42 mA
 ===== ======== ============ ============ ============ ============
 
-The largest tap current at peak, 29.28 mA on VSS at the north tap at 1/6, is 40% of the 73.5 mA that a 14 um pin
-carries at the TopMetal1 bar.
+The largest tap current at peak, 29.49 mA on VSS at the north tap at 1/6, is 40% of the 73.5 mA that a 14 um pin
+carries at the TopMetal1 bar. Route-13's figures, on the same grid, are in ``runs/route-13-grid.txt`` and
+``runs/route-13-grid-rails.txt``.
 
 Earlier runs
 ------------
@@ -251,6 +253,6 @@ both solves on route-10's layout: worst Metal1 0.880 (VSS) on the sign-off table
 0.856 with the change in the west region only, where every failing site lies. Over the whole core global route
 did not converge (route-11). In the west region the placer moved cells over the whole die and cost 1 ns of
 setup at global route (route-12), so the flow draws the west region's straps with the rest of the grid on the
-floorplan but puts them in place only after the clock tree. That is the grid of route-13 above. TopMetal1
+floorplan but puts them in place only after the clock tree. That is the grid of route-13 and of route-14 above. TopMetal1
 straps at half the pitch put more of the lateral current on the rails and fail both solves. The solves, their
 costs in routing tracks and the runs are in ``runs/grid-3``.

@@ -157,7 +157,7 @@ sign-off, failed the bench's ``map_ready`` check after the first reset in each o
 Results
 -------
 
-The results below are from the --only lock,design,bench,coverage,mutants run of commit 77aa768.
+The results below are from the full sign-off run route-14 (commit 7144768).
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ The results below are from the --only lock,design,bench,coverage,mutants run of 
      - Result
      - Bar
    * - Bench on RTL, 12 runs
-     - all pass, 10.2 s of simulation together
+     - all pass, 12.1 s of simulation together
      - all pass, under 40 s
    * - ``track_cycles``
      - 21,717
@@ -178,10 +178,10 @@ The results below are from the --only lock,design,bench,coverage,mutants run of 
      - 99.0%
      - 90%
    * - Branch coverage
-     - 95.4%
+     - 95.6%
      - 90%
    * - Mutants, all modules
-     - 30 of 30
+     - 29 of 30
      - 26 of 30
    * - Mutants, control logic
      - 16 of 20
@@ -295,7 +295,8 @@ The full sign-off runs of route-1 to route-5 ran all twelve bench runs on the sy
 three random starts and from all ones (``gatesim``, 24 of 24 pass), so March BIST passes on every SRAM in the
 final netlist, in the ``bist`` and ``bist_mid`` runs. The cells come from Liberty with no delay. The ``gatesim``
 check of the bench of commit 77aa768 on route-10's synthesized and final netlists passed, 24 of 24, with the
-longer ``reset_core`` and ``resets_min`` runs.
+longer ``reset_core`` and ``resets_min`` runs. Route-14's ``gatesim`` passed 24 of 24 with the ``bist_mid``
+sweep across a map's last cell, on its own synthesized and final netlists.
 
 ``make scan-shift`` writes the netlist of a database with OpenROAD, models the cells from Liberty (the clock
 gate by hand), and shifts an independent pseudo-random stream through all eight chains at once with

@@ -37,6 +37,7 @@ route-10 sign-off   53,093  +0.113  0         +0.092     0        0        2,050
 route-11 global rt. 53,093  unread  not read  not read   stopped  not run  not read     :doc:`grid-3`
 route-12 global rt. 53,093  -0.203  not read  not read   0        not run  not read     :doc:`grid-3`
 route-13 sign-off   53,093  +0.279  0         +0.092     0        0        2,051,352    :doc:`route-13`
+route-14 sign-off   53,148  +0.260  0         +0.090     0        0        2,060,927    :doc:`route-14`
 ======== ========== ======= ======= ========= ========== ======== ======== ============ ===================
 
 Cells are synthesized cells before scan and repair. grt-1 was stopped after 66 minutes with its overflow not cleared. Area is the placed area of cells and macros, against a core of
@@ -53,7 +54,9 @@ its rejected second ECO round. route-4 meets hold and recovery. route-5 is relea
 route-11 was stopped when its global route did not converge, and route-12 stopped when OpenROAD crashed in the
 buffer-chain removal after its setup repair at global route, whose result its WNS gives. route-13 puts the west
 region's grid in place after the clock tree, passes sign-off and every own check with an empty pending list,
-and is release 1.2 (``runs/release-1.2``). The clock-tree trials of runs/cts-2 and the
+and is release 1.2 (``runs/release-1.2``). route-14 lays out the ingress repair of design review row 21 with
+the chained rebuffer cells kept at global route and in the ECO, after OpenROAD crashed in their removal at
+global route as in route-12. It passes sign-off and every own check and is release 1.3 (``runs/release-1.3``). The clock-tree trials of runs/cts-2 and the
 estimate study of runs/corr-1 are not flow runs and have no row, nor have the studies of route-7's database in
 runs/eco-3 (the sizing ECO), runs/grid-2 (the solver's pin model) and runs/trunk-1 (the router's taper box), nor the trials of the sizing
 ECO's full route on route-8's database in runs/eco-4.
@@ -87,6 +90,8 @@ ECO's full route on route-8's database in runs/eco-4.
    grid-3
    route-13
    release-1.2
+   route-14
+   release-1.3
    release-1.1
    eco-3
    grid-2

@@ -7,63 +7,70 @@ targets with a 24-bit fixed-point Kalman filter. It sends the confirmed tracks o
 and critical alerts for targets about to cross the vehicle's path. It is one flat block in IHP SG13G2 at
 137.5 MHz with 12 SRAMs and memory BIST over APB.
 
-![Routed block, run route-13](doc/images/cta_routed_route13.png)
+![Routed block, run route-14](doc/images/cta_routed_route14.png)
 
-The picture shows run route-13: the six macro rows (blue) in two columns, with the 200 um street between them
+The picture shows run route-14: the six macro rows (blue) in two columns, with the 200 um street between them
 and a 100 um gap at the east edge, the west region beside the DSP edge, and the signal wiring on Metal2 to
 Metal5. Release 1.0's picture is `doc/images/cta_routed.png`, route-9's `doc/images/cta_routed_route9.png`,
+route-13's `doc/images/cta_routed_route13.png`,
 and the congestion map of release 1.0's global route `doc/images/cta_congestion_grt.png`.
 
-## Sign-off run route-13
+## Sign-off run route-14
 
-Run route-13 (`runs/route-13.rst`) is a clean checkout's `make signoff RECORD=--record` with an empty build
-folder, of commit 5e772ee, whose `signoff/pending` is empty. The sign-off command's verdict is
-`SIGNOFF PASS cta: 29 passed`, every own check and every fault case passes, and `make signoff` exits 0. The
-block is **signed off**. The grid's west region has Metal5 straps of twice the conductance, which replace the
-placement grid after the clock tree, so that the sign-off solver's tables pass as well (`runs/grid-3.rst`).
-Every figure in the table comes from run route-13.
+Run route-14 (`runs/route-14.rst`) lays out the ingress repair of commit 0f603cf (design review row 21). It is
+one clean checkout's `make signoff RECORD=--record` with an empty build folder, begun at commit cc4e7f8 and,
+after its ECO stopped, taken on from the routed database at commit 7144768, which changes only the ECO script.
+`signoff/pending` is empty. The sign-off command's verdict is `SIGNOFF PASS cta: 28 passed` (the lock is
+compared in the release run), every own check and every fault case passes, and `make signoff` exits 0. The
+block is **signed off**. Every figure in the table comes from run route-14.
 
-| Target | Limit | Measured in route-13 (commit 5e772ee) | Source |
+| Target | Limit | Measured in route-14 (commit 7144768) | Source |
 |---|---|---|---|
-| Bench on RTL, 12 runs | all pass | all pass | sign-off `bench` |
+| Bench on RTL, 12 runs | all pass | all pass, 12.1 s of simulation | sign-off `bench` |
 | Tracking cycles a frame (workload) | at most 32,768 | 21,717 | `bench_track_cycles` |
 | Ingress stall cycles (workload) | 0 | 0 | `bench_ingress_stall_cycles` |
-| Line and branch coverage | 90% each | 99.0% and 95.4% | sign-off `coverage` |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 16 of 20 in control | sign-off `mutants` |
-| Size | 31,000 instances planned, 62,000 limit | 52,966 cells after synthesis (`MULTS` = 1) | sign-off `size` |
+| Line and branch coverage | 90% each | 99.0% and 95.6% | sign-off `coverage` |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 16 of 20 in control | sign-off `mutants` |
+| Size | 31,000 instances planned, 62,000 limit | 53,021 cells after synthesis (`MULTS` = 1) | sign-off `size` |
 | Outline | die at most 4,004,600 um2 | 2,817.60 x 1,421.28 um, 4,004,599 um2 | sign-off `goals` |
-| Global route | no overflow | no overflow | `runs/route-13.rst` |
-| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup +0.279 ns, hold +0.092 ns, recovery +3.76 ns; removal and pulse width met | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | met: worst slew 0.496 ns against 0.595 ns at an SRAM input, worst load 62.2 fF against 64 fF at an SRAM output | sign-off `electrical` |
-| Clock slew at typical | at most 150 ps | 68 ps | sign-off `clocks` |
-| Port register skew at slow | at most 0.5 ns | clk 0.356 ns, pclk 0.011 ns | sign-off `clocks` |
+| Global route | no overflow | no overflow | `runs/route-14.rst` |
+| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup +0.260 ns, hold +0.090 ns, recovery +4.04 ns; removal and pulse width met | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | met: worst slew 0.525 ns against 0.595 ns at an SRAM input, worst load 56.8 fF against 64 fF at an SRAM output | sign-off `electrical` |
+| Clock slew at typical | at most 150 ps | 63 ps | sign-off `clocks` |
+| Port register skew at slow | at most 0.5 ns | clk 0.221 ns, pclk 0.098 ns | sign-off `clocks` |
 | Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
 | March BIST on the final netlist | pass | pass, 24 of 24 gate-level runs | sign-off `gatesim` |
-| Power at typical | none | 72.53 mW workload mean; peak window 121.37 mW, 1.6598 times the workload by the project's own measurement (73.12 mW) | sign-off `power`, `make peak-power` |
-| Static IR drop at peak | 1.6% | 0.763% VDD, 0.833% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-13-grid.txt` |
-| Static IR drop at 1.25 times peak | 2% | 0.953% VDD, 1.041% VSS on the sign-off solver's tables; 1.100% and 1.127% with rail-only pins (estimates) | `make grid-em`, `make grid-rails` |
-| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | sign-off solver's tables: worst Metal1 0.861 of the bar, Metal5 0.893; rail-only pins: worst Metal1 0.644, Metal5 0.909; all pass (estimates) | `make grid-em`, `make grid-rails` |
-| Routing, antennas | clean | clean, 0 of 81,685 nets open | sign-off `routing`, `antenna` |
+| Power at typical | none | 72.57 mW workload mean; peak window 121.50 mW, 1.6606 times the workload by the project's own measurement (73.16 mW) | sign-off `power`, `make peak-power` |
+| Static IR drop at peak | 1.6% | 0.764% VDD, 0.810% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-14-grid.txt` |
+| Static IR drop at 1.25 times peak | 2% | 0.955% VDD, 1.012% VSS on the sign-off solver's tables; 1.060% and 1.117% with rail-only pins (estimates) | `make grid-em`, `make grid-rails` |
+| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | sign-off solver's tables: worst Metal1 0.879 of the bar, Metal5 0.896; rail-only pins: worst Metal1 0.609, Metal5 0.910; all pass (estimates) | `make grid-em`, `make grid-rails` |
+| Routing, antennas | clean | clean, 0 of 82,253 nets open | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | clean (main rules) | sign-off `drc`, `lvs` |
-| Clock trunk rule | double width and spacing | 0 of 452 trunk nets off the rule | `make trunk-rule` |
-| SRAM clock lead | inside the window its pins allow | all 12 inside, leads -0.098 to 0.592 ns at slow | `make clock-util` |
-| Utilization after routing | 53% | 52.43% | `make clock-util` |
-| Clock skew, register arrival spread at slow | no limit given | clk 1.054 ns, pclk 0.031 ns | `make clock-util` |
+| Clock trunk rule | double width and spacing | 0 of 468 trunk nets off the rule | `make trunk-rule` |
+| SRAM clock lead | inside the window its pins allow | all 12 inside, leads 0.012 to 0.586 ns at slow | `make clock-util` |
+| Utilization after routing | 53% | 52.68% | `make clock-util` |
+| Clock skew, register arrival spread at slow | no limit given | clk 0.892 ns, pclk 0.199 ns | `make clock-util` |
 | Scan: 8 chains, pclk alone, clk chains within one flop | met | 1,130 or 1,131 flops in chains 0 to 6, 77 pclk flops in chain 7 | `make check-scan` |
 | Scan shift through every chain | pass | pass on the final netlist | `make scan-shift` |
 | West pin order, floorplan, keep-outs | as doc/integration.rst | pass | `make check-floorplan`, `make views-check` |
 | No control output unknown after reset (four-state, Icarus) | none unknown | none unknown | `make reset-sim` |
 | Hand-off views | built and read back | GDS, LEF, Liberty, netlists, SPEF and SDC built; `make views-check` passes | `make views`, `make views-check` |
 
-Four control mutants survive in sign-off's mutant run. `doc/verification.rst` gives for each the monitored
-bench run outside sign-off that catches it, its equivalence argument, or its open review row (the track age,
-which nothing reads). The kit's extra DRC rule sets did not run on this layout.
+Four control mutants and one other survive in sign-off's mutant run. `doc/verification.rst` gives for each the
+monitored bench run outside sign-off that catches it, its equivalence argument, or its open review row (the
+track age, which nothing reads). The kit's extra DRC rule sets did not run on this layout.
 
 ## Releases
 
-Release 1.2 is tag `v1.2`, commit 5e772ee, the block of run route-13 (`runs/release-1.2.rst`). The commits
-after it add its records and change no stage input. `signoff run signoff/cta.toml --release` on route-13's
-results gave `SIGNOFF PASS cta: 30 passed`, and `make views-check` passed on its views. It is **signed off**.
+Release 1.3 is tag `v1.3`, commit 7144768, the block of run route-14 (`runs/release-1.3.rst`), with the ingress
+repair of design review row 21. The commits after it add its records and change no stage input. `signoff run
+signoff/cta.toml --release` on route-14's results gave `SIGNOFF PASS cta: 30 passed`, and `make views-check`
+passed on its views. It is **signed off**.
+
+Release 1.2 is tag `v1.2`, commit 5e772ee, the block of run route-13 (`runs/release-1.2.rst`). Its ingress
+drops a map whose last cell was accepted one or two cycles before a BIST request holds the port (design review
+row 21). `signoff run signoff/cta.toml --release` on route-13's results gave `SIGNOFF PASS cta: 30 passed`. It
+was signed off, and release 1.3 replaces it.
 
 Release 1.1 is tag `v1.1`, commit 137283f, the block of run route-10 at commit ae31288
 (`runs/release-1.1.rst`). `signoff run signoff/cta.toml --release` on route-10's results gave
@@ -100,8 +107,10 @@ Per-unit counts after synthesis at `MULTS` = 1:
 
 ## Status
 
-The RTL is frozen at commit 578b61e, and it has not changed since. From there on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. The outline that 53% utilization gave at
+The RTL was frozen at commit 578b61e. It has changed once since, in commit 0f603cf, where the ingress keeps
+passing on the cells in its skid buffer while a BIST request holds the port, so that a map whose last cell was
+accepted is tracked and sent (design review row 21, caught by the `bist_mid` sweep). An RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The outline that 53% utilization gave at
 floorplan is a core of 2,797.44 x 1,398.60 um (3,912,500 um2) and a die of 2,817.60 x 1,421.28 um, which is
 4,004,599 um2 of die area, the figure for `die_area_um2`. Synthesis changed after the freeze (register arrays
 keep their RTL names), and route-2 kept the same outline.
@@ -113,26 +122,29 @@ Closed:
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
   routed to GDS with antenna repair and fill (`make gds`), and the hand-off views with their reading checks
   (`make views`, `make views-check`).
-- Sign-off: `SIGNOFF PASS cta` in one clean `make signoff` of commit 5e772ee (run route-13, `runs/signoff.csv`
-  from route-13) with an empty pending list, and every own check with its fault case passing: scan chains,
+- Sign-off: `SIGNOFF PASS cta` in one clean `make signoff` of commit 7144768 (run route-14, `runs/signoff.csv`
+  from route-14) with an empty pending list, and every own check with its fault case passing: scan chains,
   SRAM clock leads, utilization, trunk rule, scan shift, pin order and floorplan, four-state reset, grid
   electromigration and IR drop on both the sign-off solver's tables and the rail-only solve, and the
   peak-window power measurement.
-- Release 1.2 (tag `v1.2`, run route-13), signed off; releases 1.1 and 1.0, not signed off.
+- Release 1.3 (tag `v1.3`, run route-14), signed off. Release 1.2 (route-13) was signed off and has the
+  ingress defect of design review row 21. Releases 1.1 and 1.0 are not signed off.
+- A BIST request around a map's last cell: the `bist_mid` run sweeps it from 4 cycles before the cell's
+  acceptance to 5 after, and fails on release 1.2's ingress.
 - An SRAM access monitor on the pins of all twelve macros in the project's own bench build, which CI runs on
   all twelve bench runs with cases that must fail (`doc/verification.rst`). Sign-off's bench may not reach
   inside the design, so its runs do not carry the monitor.
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
 Open:
-- Four control mutants survive in sign-off's mutant run (the --only lock,design,bench,coverage,mutants run of
-  commit 77aa768, and route-13). `doc/verification.rst` gives for each the run outside sign-off that catches
-  it, its equivalence argument, or its open review row (design review row 19: the track age is read by
-  nothing).
-- Not run on route-13: the kit's extra DRC rule sets, the DRC density rules, capture at speed, and the
-  four-state scan shift.
+- Four control mutants and, since the ingress change, one mutant of the draw over all modules survive in
+  sign-off's mutant run (route-14). `doc/verification.rst` gives for each the run outside sign-off that
+  catches it, its equivalence argument, or its open review row (design review row 19: the track age is read by
+  nothing). The equivalence arguments are written out by hand, not proved by a tool.
+- Not run on route-14: the kit's extra DRC rule sets, the DRC density rules, capture at speed, the four-state
+  scan shift, and the SRAM access monitor on a netlist.
 
-The runs from route-6 to route-13 and what each fixed are in `runs/runs.rst`. route-8 met setup at all but one
+The runs from route-6 to route-14 and what each fixed are in `runs/runs.rst`. route-8 met setup at all but one
 endpoint and left two clock nets open from an incremental route of its sizing ECO; route-9's sizing ECO routes
 the whole block again with the trunk rule on and checks every net for pieces (`runs/eco-3.rst`,
 `runs/eco-4.rst`).
