@@ -12,8 +12,7 @@ and critical alerts for targets about to cross the vehicle's path. It is one fla
 The picture shows run route-14: the six macro rows (blue) in two columns, with the 200 um street between them
 and a 100 um gap at the east edge, the west region beside the DSP edge, and the signal wiring on Metal2 to
 Metal5. Release 1.0's picture is `doc/images/cta_routed.png`, route-9's `doc/images/cta_routed_route9.png`,
-route-13's `doc/images/cta_routed_route13.png`,
-and the congestion map of release 1.0's global route `doc/images/cta_congestion_grt.png`.
+route-13's `doc/images/cta_routed_route13.png`, and the congestion map of release 1.0's global route `doc/images/cta_congestion_grt.png`.
 
 ## Sign-off run route-14
 
@@ -68,8 +67,8 @@ signoff/cta.toml --release` on route-14's results gave `SIGNOFF PASS cta: 30 pas
 passed on its views. It is **signed off**.
 
 Release 1.2 is tag `v1.2`, commit 5e772ee, the block of run route-13 (`runs/release-1.2.rst`). Its ingress
-drops a map whose last cell was accepted one or two cycles before a BIST request holds the port (design review
-row 21). `signoff run signoff/cta.toml --release` on route-13's results gave `SIGNOFF PASS cta: 30 passed`. It
+drops a map whose last cell was accepted one or two cycles before `map_ready` falls for a BIST request (design
+review row 21). `signoff run signoff/cta.toml --release` on route-13's results gave `SIGNOFF PASS cta: 30 passed`. It
 was signed off, and release 1.3 replaces it.
 
 Release 1.1 is tag `v1.1`, commit 137283f, the block of run route-10 at commit ae31288
