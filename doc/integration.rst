@@ -6,22 +6,9 @@ it belongs to the chip. The chip connects the map bus, the APB and the track lis
 neighbour, the alerts on the north edge to the safety controller, and the core clock and reset on the north
 edge over the street between the macro columns. The block is 2,817.60 x 1,421.28 um.
 
-The figures in these notes come from run route-5, built from a clean checkout of commit 7018950, and from the
-views built on it. Route-5 is release 1.0 of the block (its record is in ``runs/``). It is not signed off. Its
-sign-off ended ``SIGNOFF OPEN`` on these misses, which stand in ``signoff/pending``:
-
-- setup -0.605 ns at the slow corner, at one endpoint inside the block (``u_mbist.compare_data_q`` to
-  ``u_mbist.fail_mask_q[2]``)
-- slew up to 0.93 ns at the slow corner against 0.595 ns, at SRAM data inputs (``u_gate1`` ``A_DIN[43]``, then
-  ``u_gate0`` ``A_DIN[31]`` at 0.72 ns), five SRAM input pins over in all and two at the typical corner
-- capacitance 354 fF at the slow corner against 300 fF, at ``u_bank4.dout_q[34]`` (four pins over)
-- four scan inputs that meet their logic without a buffer (``scan_in[3]``, ``scan_in[5]``, ``scan_in[6]`` and
-  ``scan_in[7]``)
-- clock slew 241 ps at the typical corner against 150 ps, at two register clock pins
-
-Hold is met by +0.057 ns at the fast corner, recovery is met, and the port paths meet their budgets. Of the
-project's own checks on route-5, the EM check at peak power (see :doc:`grid`), the clock trunk rule (117 of 442
-trunk nets) and the utilization (53.44% against 53%) fail.
+The figures in these notes come from run route-14, a clean checkout's sign-off run of commit 7144768, and
+from the views built on it. Route-14 is release 1.3 of the block (its record is in ``runs/``), and it is
+signed off: sign-off passes it with nothing pending, and so does every check of the project's own.
 
 Hand-off views
 --------------
@@ -33,13 +20,13 @@ corners loaded the fast model takes the slow clock-to-output and would hide hold
 ============================== ============ ================================================================
 File                           Size         Contents
 ============================== ============ ================================================================
-``cta.gds``                    114 MB       the layout with its filler cells, as sign-off reads it (402 cells)
+``cta.gds``                    114 MB       the layout with its filler cells, as sign-off reads it (404 cells)
 ``cta.lef``                    42 kB        abstract: outline, 212 signal pins, 5 VDD and 5 VSS taps on
                                             TopMetal1, obstructions on Metal1 to Metal5 and TopMetal1
-``cta.v``                      11 MB        final netlist without physical cells, 79,412 instances with the
+``cta.v``                      11 MB        final netlist without physical cells, 74,003 instances with the
                                             12 SRAMs
-``cta_physical.v``             39 MB        final netlist with supply ports and the physical cells: 406,354
-                                            ``sg13g2_fill_2``, 22,939 ``sg13g2_fill_1`` and 293
+``cta_physical.v``             39 MB        final netlist with supply ports and the physical cells: 415,334
+                                            ``sg13g2_fill_2``, 21,481 ``sg13g2_fill_1`` and 361
                                             ``sg13g2_antennanp``
 ``cta_slow.lib``, ``_typ``,    166 kB each  timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
 ``_fast``                                   fast (1.32 V, -40 C), mode ``func``
@@ -56,7 +43,7 @@ only. The extraction rules of the kit's flow are nominal. Sign-off takes max and
 times 1.12 and 0.88, and the SPEF views do the same through the capacitance unit in their header. Each SDC is
 read in a session of its own mode and corner. Its port delays name the register whose clock arrival is nearest
 the mean at that corner, which is a different register at each corner. They equal the constraints that
-sign-off printed for route-5, apart from the unit of the loads.
+sign-off printed for route-14, apart from the unit of the loads.
 
 The LEF is OpenROAD's abstract (``write_abstract_lef -bloat_occupied_layers``), completed by
 ``scripts/views_lef.py``. The tool gives the supply taps correctly and writes nothing on TopMetal2, but it covers
@@ -72,7 +59,7 @@ Pins
 The west edge carries the DSP neighbour's fixed pin order, south to north, LSB first within each bus. The table
 compares that order pin by pin with the LEF: "Neighbour" is the position in the neighbour's order, "Block" the
 rank of the pin from the south on the block's west edge, and y the centre of the pin. It is printed by
-``make views-pins`` (``scripts/views_pins.py``) from the LEF of route-5. Every pin is 1.0 x 0.2 um on Metal3 at
+``make views-pins`` (``scripts/views_pins.py``) from the LEF of route-14. Every pin is 1.0 x 0.2 um on Metal3 at
 x = 0, and each group is spread over its own third of the edge.
 
 ========= ===== ============ ========== === ======= ======
@@ -342,26 +329,26 @@ block's own skew. Each view's ``_clock_arrival.txt`` holds the same figures.
 ======= ========================= =========================
 Corner  ``clk`` mean (range) ns   ``pclk`` mean (range) ns
 ======= ========================= =========================
-slow    2.395 (2.195 to 2.988)    0.470 (0.458 to 0.485)
-typical 1.572 (1.446 to 1.945)    0.309 (0.302 to 0.318)
-fast    1.100 (1.016 to 1.366)    0.214 (0.209 to 0.220)
+slow    2.454 (2.262 to 2.946)    0.443 (0.388 to 0.541)
+typical 1.614 (1.456 to 1.993)    0.294 (0.251 to 0.352)
+fast    1.134 (1.033 to 1.433)    0.212 (0.177 to 0.250)
 ======= ========================= =========================
 
-These are the 7,912 ``clk`` and 77 ``pclk`` registers of route-5. The SRAM clock pins are left out, since they
-are clocked apart from the registers on purpose. In route-5 they run from 0.08 ns behind to 0.60 ns ahead of
-their launching registers at the slow corner (``make clock-util``, with wire parasitics estimated from the
+These are the 7,912 ``clk`` and 77 ``pclk`` registers of route-14. The SRAM clock pins are left out, since they
+are clocked apart from the registers on purpose. In route-14 they run from 0.01 ns to 0.59 ns ahead of their
+launching registers at the slow corner (``make clock-util``, with wire parasitics estimated from the
 placement).
 
-``make views-check`` times the ports of the route-5 views in a stand-in top against these budgets, with the clock
+``make views-check`` times the ports of the route-14 views in a stand-in top against these budgets, with the clock
 arrival above and the specification's 5% OCV. Every group meets its budget at every corner.
 
 =================== ======================= ======================= =======================
 Ports               slow setup / hold ns    typical setup / hold ns fast setup / hold ns
 =================== ======================= ======================= =======================
-map bus             1.204 / 0.717           2.348 / 0.423           2.968 / 0.260
-track list          1.877 / 0.397           2.656 / 0.217           3.104 / 0.120
-APB                 6.036 / 0.384           7.382 / 0.215           8.088 / 0.126
-alerts              1.794 / 0.780           2.455 / 0.428           2.838 / 0.250
+map bus             1.146 / 0.807           2.320 / 0.471           2.952 / 0.289
+track list          1.931 / 0.437           2.671 / 0.245           3.072 / 0.142
+APB                 6.688 / 0.236           7.777 / 0.134           8.360 / 0.082
+alerts              1.700 / 0.852           2.391 / 0.472           2.792 / 0.279
 =================== ======================= ======================= =======================
 
 Clocks and resets
@@ -381,27 +368,32 @@ Reset       Minimum low time                Effect of this reset alone
                                             ingress and the streamer are out of reset. The APB side answers
                                             every transfer with PSLVERR until the core is out of reset and
                                             the handshake is idle. SRAM contents are kept.
-``presetn`` 4 ``pclk`` cycles (80 ns)       Clears the APB side only. Core state and traffic are untouched.
-                                            A request that the core has already taken completes in the core
-                                            and its response is discarded. The next transfer after the reset
-                                            waits until the acknowledge of that request has fallen.
+``presetn`` 4 ``pclk`` and 4 ``clk``        Clears the APB side only. Core state and traffic are untouched.
+            cycles (80 ns at the nominal    ``pready`` stays low while ``presetn`` is low. A request that the
+            clocks)                         core has already taken completes in the core and its response is
+                                            discarded. The next transfer after the reset waits until the
+                                            acknowledge of that request has fallen.
 =========== =============================== ==============================================================
 
 After ``rst_n`` rises, ``map_ready`` stays low over the next two rising edges of ``clk`` and is high after the
 fourth, and ingress discards cells until one with the first-cell flag. An APB transfer whose setup phase starts
-5 ``pclk`` cycles or more after ``rst_n`` rises is served normally, and one that starts earlier may still be
-answered with PSLVERR. After ``presetn`` rises, the first transfer is answered normally once the core is out of
-reset. A transfer takes seven ``pclk`` cycles from its setup phase to ``pready``, or eight when the previous
-acknowledge is still falling. ``test_mode`` and ``scan_en`` must be held low in functional use.
+at least 6 ``clk`` cycles and 2 ``pclk`` cycles after ``rst_n`` rises (84 ns at the nominal clocks) is served
+normally, and one that starts earlier may still be answered with PSLVERR. After ``presetn`` rises, the first
+transfer is answered normally once the core is out of reset. At the nominal clocks a transfer takes seven
+``pclk`` cycles from its setup phase to ``pready``. While the previous acknowledge is still falling it takes up
+to nine when its setup phase follows ``pready`` at once, and up to eight after one idle cycle. ``pclk`` may stop
+between APB transfers, but not while ``rst_n`` is low. ``test_mode`` and ``scan_en`` must be held low in
+functional use.
 
 Map bus
 -------
 
 The block accepts a map only from a cell with the first-cell flag (bit 24). After a core reset, a BIST run or a
 framing error it discards cells until such a cell arrives, so the DSP may simply carry on. ``map_ready`` can stay
-low for a long time in three cases: a BIST run, a track-list receiver that stalls for more than about 27,000
-cycles, and a tracker that has not finished the map before last when a new map starts (which the peak workload
-does not reach).
+low for a long time in three cases: a BIST run, a track-list receiver that stalls for more than about 22,000
+cycles at the peak workload, and a tracker that has not finished the map before last when a new map starts
+(which the peak workload does not reach). In the last two cases the flagged cell that starts the new map waits
+in the two-cell ingress buffer with the cell after it, so ``map_ready`` falls at cell 2 and no cell is lost.
 
 Track list receiver
 -------------------
@@ -422,7 +414,7 @@ Scan interface
 --------------
 
 The block is fully scanned with mux-D flops in eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. The
-chain lengths below are those of route-5 (``build/cta/scan_chains.txt``).
+chain lengths below are those of route-14 (``build/cta/scan_chains.txt``).
 
 ===== ======== ================ ================= ======
 Chain Clock    Input            Output            Flops
@@ -447,10 +439,8 @@ The tester works as follows.
 - Scan pins have a quarter of the 40 ns shift period (10 ns) each way against their own clock.
 
 Sign-off times ``func`` and ``shift`` only. Capture with ``test_mode`` high is not a timed mode of its own, so
-capture at the functional clock rates is not covered by route-5's timing. A shift simulation through every
-chain (``make scan-shift``) passes on the final netlist of route-5. In that netlist ``scan_in[3]``,
-``scan_in[5]``, ``scan_in[6]`` and ``scan_in[7]`` meet their logic without a buffer, which sign-off reports as
-open.
+capture at the functional clock rates is not covered by route-14's timing. A shift simulation through every
+chain (``make scan-shift``) passes on the final netlist of route-14.
 
 Memory BIST
 -----------
@@ -480,47 +470,46 @@ The SRAM numbers of the fail mask are 0 ``u_row0``, 1 ``u_row1``, 2 ``u_list0``,
 5 ``u_gate1`` and 6 to 11 ``u_bank0`` to ``u_bank5``. Writing bit 1 of ``BIST_CTRL`` with bit 0 injects a fault
 into the SRAM numbered in bits 7:4, whose bit must then be set in the mask: ``0x13`` gives ``0x0002_0002`` and
 ``0x83`` gives ``0x0100_0002``. A new start clears done, pass and the mask. The BIST runs of the testbench,
-clean and with injected faults, pass on the final netlist of route-5 in sign-off.
+clean and with injected faults, pass on the final netlist of route-14 in sign-off.
 
 Power
 -----
 
 The block's supply pins are 14 um square TopMetal1 shapes, five for each rail, with VDD and VSS side by side: on
 the north edge at 1/6, 1/2 and 5/6 of the width and on the south edge at 1/3 and 2/3. The chip connects each from
-TopMetal2, which the block leaves free. The workload currents below are those of route-5's static IR solution at
-the sign-off power of 72.27 mW (typical corner, mean over the workload run), printed by ``make views-taps``.
+TopMetal2, which the block leaves free. The workload currents below are those of route-14's static IR solution
+at the sign-off power of 72.57 mW (typical corner, mean over the workload run), printed by ``make views-taps``.
 
 ===== ============ ============ ============ ============ ============ ============
 Edge  VDD x (um)   VDD workload VDD peak     VSS x (um)   VSS workload VSS peak
 ===== ============ ============ ============ ============ ============ ============
-north 468.08       16.88 mA     28.03 mA     498.08       16.55 mA     27.48 mA
-north 1,428.08     13.52 mA     22.45 mA     1,458.08     13.73 mA     22.80 mA
-north 2,328.08     10.16 mA     16.87 mA     2,358.08     9.34 mA      15.51 mA
-south 948.08       12.15 mA     20.17 mA     978.08       11.36 mA     18.86 mA
-south 1,908.08     7.51 mA      12.47 mA     1,938.08     9.25 mA      15.36 mA
-total              60.23 mA     100.01 mA                 60.23 mA     100.01 mA
+north 468.08       16.78 mA     27.86 mA     498.08       17.76 mA     29.49 mA
+north 1,428.08     13.67 mA     22.70 mA     1,458.08     13.42 mA     22.29 mA
+north 2,328.08     10.43 mA     17.32 mA     2,358.08     9.39 mA      15.59 mA
+south 948.08       11.99 mA     19.91 mA     978.08       10.64 mA     17.67 mA
+south 1,908.08     7.60 mA      12.62 mA     1,938.08     9.26 mA      15.38 mA
+total              60.47 mA     100.42 mA                 60.47 mA     100.42 mA
 ===== ============ ============ ============ ============ ============ ============
 
-The peak window draws more than this mean: 120.99 mW against 72.86 mW for the whole workload, a ratio of 1.6605,
-by the project's own measurement of route-5 (``make peak-power``, see :doc:`grid`). The peak currents were not
+The peak window draws more than this mean: 121.50 mW against 73.16 mW for the whole workload, a ratio of 1.6606,
+by the project's own measurement of route-14 (``make peak-power``, see :doc:`grid`). The peak currents were not
 solved for. They are the workload currents times that ratio. Every tap current is an estimate, because the SRAM
 power rests on the kit's typical Liberty tables and the SRAMs are abstracts in the IR solution.
 
 The drops of the two levels add. The block's own static drop, from its taps to its cells, is held to 1.6% of
 the supply at peak power (2% at 1.25 times peak) on each rail, and that is its share of the chip's IR-drop
 budget. The chip's grid must keep its own drop, from the bumps to the taps, within the chip's budget less this
-share. Route-5 reads 0.486% on VDD and 0.551% on VSS at the workload power, 0.806% and 0.915% at peak, and
-1.008% and 1.143% at 1.25 times peak (estimates, as above).
+share. Route-14 reads 0.460% on VDD and 0.488% on VSS at the workload power, 0.764% and 0.810% at peak, and
+0.955% and 1.012% at 1.25 times peak (estimates, as above).
 
 What the Liberty leaves out
 ---------------------------
 
 - Power. The models have no power arcs and no leakage, so chip power analysis must take the block's power from
-  its own figures (72.27 mW at typical on the workload and 120.99 mW in the peak window in route-5, both
+  its own figures (72.57 mW at typical on the workload and 121.50 mW in the peak window in route-14, both
   estimates).
 - Paths inside the block. Only port arcs, setup and hold checks against ``clk`` and ``pclk`` and the clock tree
-  insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) are modelled. The block's own setup miss of
-  route-5 does not show in them.
+  insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) are modelled.
 - OCV. OpenSTA sets the derates aside while it writes the model, so the arcs carry none, and the chip's derate
   also acts on the clock insertion inside the clock-to-output arcs.
 - Slew. Checks are scalars and delays depend on load alone, so the chip's input slew does not change them. The
@@ -534,29 +523,30 @@ The SRAMs inside are timed by the kit's own Liberty models at slow (1.08 V, 125 
 fast (1.32 V, -55 C), with power tables at each. Their fast corner is 15 C colder than the standard cells' fast
 corner (-40 C), and the fast views mix the two as sign-off does.
 
-Port slacks from the views are estimates. Against route-5's sign-off timing, which times the same SDC and
-parasitics flat with 5% OCV, the views read inputs up to 0.33 ns better and outputs up to 0.32 ns worse in setup at
-the slow corner. Hold at the fast corner agrees within 0.09 ns. The flat figures bind. The ports below are those
-that ``make views-check`` names as the worst of each group.
+Port slacks from the views are estimates. Against route-14's sign-off timing, which times the same SDC and
+parasitics flat with 5% OCV, the views read inputs up to 0.46 ns better and outputs up to 0.32 ns worse in setup
+at the slow corner. Hold at the fast corner agrees within 0.09 ns. The flat figures bind. The ports below are
+those that ``make views-check`` names as the worst of each group. For an input, the flat figure is the worst
+endpoint slack that sign-off reports with its path starting at that port.
 
 ======================== ========== ================ =================
-Port and check           Corner     Flat route-5 ns  Views ns
+Port and check           Corner     Flat route-14 ns Views ns
 ======================== ========== ================ =================
-``map_valid`` setup      slow       0.875            1.204
-``psel`` setup           slow       5.703            6.036
-``trk_data[52]`` setup   slow       2.152            1.877
-``alert_track[1]`` setup slow       2.110            1.794
-``map_valid`` hold       fast       0.176            0.260
-``pwdata[23]`` hold      fast       0.135            0.126
-``trk_data[55]`` hold    fast       0.128            0.120
-``alert_track[5]`` hold  fast       0.243            0.250
+``map_valid`` setup      slow       0.689            1.146
+``psel`` setup           slow       6.412            6.688
+``trk_ready`` setup      slow       1.475            1.931
+``alert_track[1]`` setup slow       2.024            1.700
+``map_valid`` hold       fast       0.202            0.289
+``pwdata[19]`` hold      fast       0.090            0.082
+``trk_data[56]`` hold    fast       0.150            0.142
+``alert_crit`` hold      fast       0.272            0.279
 ======================== ========== ================ =================
 
 Building and checking the views
 -------------------------------
 
-``make views`` builds the final database if needed and then the views. On the route-5 database it took about 5
-minutes on four threads (ten OpenROAD sessions, one for the LEF and the netlists, three for the models and six for
+``make views`` builds the final database if needed and then the views. On the route-14 database it took about
+4 minutes on four threads (ten OpenROAD sessions, one for the LEF and the netlists, three for the models and six for
 the SDCs). ``make views-check`` reads the views as the chip would and builds nothing, so a missing view fails it.
 It takes a few seconds and prints what it read.
 
@@ -569,23 +559,23 @@ It takes a few seconds and prints what it read.
   with its label against the LEF's pins (``scripts/views_gds_check.py``).
 - ``scripts/views_pins.py`` holds the LEF's west edge to the neighbour's order.
 
-These are some of its lines for route-5, which passed at every corner::
+These are some of its lines for route-14, which passed at every corner::
 
     VIEWS slow LEF cta: 2817.60 x 1421.28 um, 212 signal pins (28 on Metal2, 184 on Metal3)
     VIEWS slow LEF VDD: 5 shapes on TopMetal1
     VIEWS slow LEF obstructions: Metal1 1, Metal2 57, Metal3 186, Metal4 1, Metal5 1, TopMetal1 21
     VIEWS slow Liberty cta_slow: 212 signal pins, 117 Reg Clk to Q, 74 setup, 72 hold arcs
-    VIEWS slow clock arrival at the registers: clk 2.3948 ns, pclk 0.4704 ns
-    VIEWS slow ports map_*: 27 timed (output clk 2.9 ns, input clk 2.9 ns), setup worst 1.204 ns at map_valid, hold worst 0.717 ns at map_valid, 7 unread inputs without an arc
+    VIEWS slow clock arrival at the registers: clk 2.4543 ns, pclk 0.4431 ns
+    VIEWS slow ports map_*: 27 timed (output clk 2.9 ns, input clk 2.9 ns), setup worst 1.146 ns at map_valid, hold worst 0.807 ns at map_valid, 7 unread inputs without an arc
     VIEWS PASS slow
-    GDS cta: outline 2817.60 x 1421.28 um, 222 pin shapes (Metal2 28, Metal3 184, TopMetal1 10), 222 labels, 402 cells
+    GDS cta: outline 2817.60 x 1421.28 um, 222 pin shapes (Metal2 28, Metal3 184, TopMetal1 10), 222 labels, 404 cells
     GDS LEF cta.lef: 222 pin shapes of 214 pins, 0 missing from the GDS
     GDS PASS
     PINS PASS 184 west pins in the neighbour's order, 28 north pins
 
 ``make views-check-fault`` runs the checks on three faulty copies, made by ``tests/cases/views_fault.py``, and
 passes only when each is refused: a slow Liberty whose ``map_valid`` setup is 8 ns longer (``VIEWS FAIL slow
-map_valid setup slack -6.970 ns against its budget`` on the route-3 views), a LEF with ``paddr[0]`` and
+map_valid setup slack -6.854 ns against its budget`` on the route-14 views), a LEF with ``paddr[0]`` and
 ``paddr[1]`` swapped (the GDS check names both pins), and a folder without the fast Liberty and the GDS (``VIEWS
-FAIL fast missing`` and ``GDS FAIL missing``). It was not run on the route-5 views. ``VIEWS_CHECKED=DIR`` points
+FAIL fast missing`` and ``GDS FAIL missing``). On the route-14 views it refused all three. ``VIEWS_CHECKED=DIR`` points
 the checks at another folder of views.

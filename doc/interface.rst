@@ -81,7 +81,9 @@ Address Name           Acc  Reset        Fields
 
 RC registers count up and are cleared by a write of any value. SRAM numbers in ``BIST_STATUS`` and
 ``BIST_CTRL`` are 0 ``u_row0``, 1 ``u_row1``, 2 ``u_list0``, 3 ``u_list1``, 4 ``u_gate0``, 5 ``u_gate1`` and 6 to 11
-``u_bank0`` to ``u_bank5``.
+``u_bank0`` to ``u_bank5``. Values 12 to 15 in ``BIST_CTRL`` bits 7:4 inject nothing. While a run goes on,
+``BIST_STATUS`` bits 27:16 show the SRAMs found failing so far. ``STATUS`` bit 2 is not defined while bit 1 is
+set.
 
 Meeting requests
 ----------------
@@ -95,12 +97,13 @@ APB clear of DROPPED or FRAMING in the cycle in  The clear and the increment bot
 which the core counts
 APB access during BIST                           Served normally. A BIST start while a run is pending or running
                                                  is ignored.
-APB access during core reset                     Answered at once with PSLVERR, read data 0, write ignored.
+APB access during core reset                     Answered with PSLVERR after one wait state, read data 0, write
+                                                 ignored.
 A late detection of map N while map N+1 starts   Written to list N mod 2, because each detection carries its map
                                                  parity. Map N's list is complete only after it.
-Track-list receiver stalls                       Up to about 27,000 cycles costs nothing. Longer, the next map's
-                                                 predict waits and, once both lists are taken, ``map_ready`` falls
-                                                 at cell 0 of the map after.
+Track-list receiver stalls                       Up to about 22,000 cycles at the peak workload costs nothing.
+                                                 Longer, the next map's predict waits and, once both lists are
+                                                 taken, ``map_ready`` falls at cell 2 of the map after.
 BIST start during a map                          ``map_ready`` falls at once. A map whose last cell was accepted
                                                  is tracked and sent. A map still streaming is lost, the map
                                                  before it is tracked and sent, and ingress hunts after the run.

@@ -77,8 +77,10 @@ while hunting count nothing), and handled as follows.
   detections of the partial map that are still in the pipeline are discarded.
 
 A new map (not a replacement) takes the next map number. Map numbers start at 0 after a core reset and after a
-BIST run, and map N writes list N mod 2. Before it accepts cell 0 of a new map, ingress holds ``map_ready`` low
-until tracking of the map that last used that list has finished. A map's list is complete when the last
+BIST run, and map N writes list N mod 2. A flagged cell that starts a new map waits in the two-cell ingress
+buffer, with the cell after it, until tracking of the map that last used that list has finished, so
+``map_ready`` falls at cell 2. Unflagged cells are still taken and discarded while ingress hunts, and ``STATUS``
+bit 2 stays set until cell 0 leaves the buffer. A map's list is complete when the last
 detection of its cell 32,767 has been written.
 
 CFAR
@@ -395,20 +397,24 @@ Reset       Minimum low time               Effect of this reset alone
                                            ingress and the streamer are out of reset. The APB side answers
                                            every transfer with PSLVERR until the core is out of reset and
                                            the handshake is idle. SRAM contents are kept.
-``presetn`` 4 ``pclk`` cycles (80 ns)      Clears the APB side only. Core state and traffic are untouched.
-                                           A request that the core has already taken completes in the core
-                                           and its response is discarded. The next transfer after the
-                                           reset waits until the acknowledge of that request has fallen.
+``presetn`` 4 ``pclk`` cycles and 4        Clears the APB side only. Core state and traffic are untouched.
+            ``clk`` cycles (80 ns at the   ``pready`` stays low while ``presetn`` is low. A request that the
+            nominal clocks)                core has already taken completes in the core and its response is
+                                           discarded. The next transfer after the reset waits until the
+                                           acknowledge of that request has fallen.
 =========== ============================== ===============================================================
 
 The core reset's minimum covers the two-flop synchronizer that carries the core's ready state to the APB side,
 so every core reset is seen there. After ``rst_n`` rises, ``map_ready`` stays low over the next two rising edges
 of ``clk`` (the synchronizer's two stages) and is high after the fourth, and
-ingress hunts for a first-cell flag. An APB transfer whose setup phase starts 5 ``pclk`` cycles or more after
-``rst_n`` rises is served normally. One that starts earlier may still be answered with PSLVERR. After ``presetn``
+ingress hunts for a first-cell flag. An APB transfer whose setup phase starts at least 6 ``clk`` cycles and 2
+``pclk`` cycles after ``rst_n`` rises (84 ns at the nominal clocks) is served normally. One that starts earlier
+may still be answered with PSLVERR. After ``presetn``
 rises, the first APB transfer is answered normally once
-the core is out of reset. A transfer takes seven ``pclk`` cycles from the setup phase to ``pready``, or eight
-when the previous acknowledge is still falling.
+the core is out of reset. At the nominal clocks a transfer takes seven ``pclk`` cycles from its setup phase to
+``pready``. While the previous acknowledge is still falling it takes up to nine when its setup phase follows
+``pready`` at once, and up to eight after one idle cycle. ``pclk`` may stop between APB transfers, but not while
+``rst_n`` is low.
 
 The core reset leaves its synchronizer (``u_core_reset_sync``) on one net, which reaches the reset pins of
 about 1,500 flops. The flow builds that net as a buffer tree by location at placement: groups of at most 8 pins
@@ -428,7 +434,7 @@ clock gate open. ``scan_en`` selects the scan path of the mux-D flops. Both are 
 The flops are stitched by placement into eight scan chains, each from its ``scan_in`` port to the
 ``scan_out`` port of the same index. Chain 7 holds the ``pclk`` flops and no others. The ``clk`` flops are shared
 over chains 0 to 6, whose lengths must differ by at most one flop. There is no other limit on a chain's length.
-The 7,912 ``clk`` flops of route-5 give chains of 1,130 or 1,131 flops, which shift in about 45 us at 25 MHz.
+The 7,912 ``clk`` flops of route-14 give chains of 1,130 or 1,131 flops, which shift in about 45 us at 25 MHz.
 
 Clock gating
 ------------
