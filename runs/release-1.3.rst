@@ -15,12 +15,12 @@ and every fault case passes, and ``signoff/pending`` is empty.
 Run time
 --------
 
-============================== ========== ============
+============================== ========== ==================================================
 Step                           Start      Time
-============================== ========== ============
-``make signoff`` (route-14)    09:55 UTC  3 h 31 min
+============================== ========== ==================================================
+``make signoff`` (route-14)    09:55 UTC  3 h 31 min, 16 min of it idle after the ECO's stop
 ``signoff run --release``      13:08 UTC  15 min
-============================== ========== ============
+============================== ========== ==================================================
 
 The machine had 15 cores. Every OpenROAD stage ran with 4 threads and detailed routing with 8.
 

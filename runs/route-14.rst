@@ -6,8 +6,9 @@ holds the port (design review row 21). Route-14 lays the block out again with th
 route-13. It began as a clean checkout of commit cc4e7f8 with an empty build folder, ``make signoff
 RECORD=--record``, at 09:55. When the ECO stopped (below), the checkout was moved on to commit 7144768, which
 changes only ``flow/eco.tcl``, and ``make signoff RECORD=--record`` went on at 11:22 from the routed database,
-whose stage inputs are the same in both commits. It ended at 13:26 (3 h 31 min in all, with the first ECO's 16 minutes counted). Every OpenROAD stage ran with 4 threads and
-detailed routing with 8.
+whose stage inputs are the same in both commits. It ended at 13:26, 3 h 31 min after its start, of which 16
+minutes lay between the ECO's stop and the restart. Every OpenROAD stage ran with 4 threads and detailed routing
+with 8.
 
 First attempt and trials
 ------------------------
