@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/diodes.tcl
 read_db $build/5_2_route.odb
 
 # NET NAMES
@@ -105,6 +106,10 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW SRAM pins buffered: $pin_inputs inputs, $pin_outputs outputs"
 
+# Buffers that repair put ahead of an SRAM pin, or behind its output, take the pin off its diode's net
+# (flow/diodes.tcl). New diodes are legalized with the new cells.
+insert_macro_diodes
+
 # Cells that repair left as they were are locked while new and resized cells are legalized, so that only
 # those move.
 set locked {}
@@ -119,6 +124,8 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+# A diode that legalization pushed out of its pin's reach gets another one.
+place_macro_diodes
 check_placement -verbose
 
 set new_cells 0
@@ -167,4 +174,5 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 report_design_area
+check_macro_diodes
 write_db $build/5_3_eco.odb

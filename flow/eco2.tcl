@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/diodes.tcl
 read_db $build/5_3_eco.odb
 design_settings
 set ::clock_tree_built 1
@@ -197,6 +198,10 @@ if {[sta::worst_slack -corner fast -min] < 0.08} {
     report_slacks "after hold repair"
 }
 
+# Buffers that repair put ahead of an SRAM pin, or behind its output, take the pin off its diode's net
+# (flow/diodes.tcl).
+insert_macro_diodes
+
 # Changed cells are legalized with the others locked.
 set locked {}
 set changed {}
@@ -214,6 +219,8 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+# A diode that legalization pushed out of its pin's reach gets another one.
+place_macro_diodes
 check_placement -verbose
 puts "FLOW ECO2: [llength $changed] cells new or resized"
 
@@ -340,4 +347,5 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 report_design_area
+check_macro_diodes
 write_db $build/5_4_eco2.odb

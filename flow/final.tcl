@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/diodes.tcl
 read_db $build/5_4_eco2.odb
 design_settings
 set ::clock_tree_built 1
@@ -8,6 +9,7 @@ read_constraints $::env(SDC_FUNC)
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+if {[check_macro_diodes]} { error "SRAM pins without a diode beside them" }
 
 # The database and the DEF are written before any extraction, which drops the router's patches.
 write_db $build/6_final.odb

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/diodes.tcl
 read_db $build/4_1_grid.odb
 design_settings
 set ::clock_tree_built 1
@@ -6,6 +7,10 @@ read_constraints $::env(SDC_FUNC)
 # Clock nets stay off Metal2, which the router would leave at the default width on short trunk nets between
 # neighbouring buffers. Metal2 is then used only in the via stacks at their pins.
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+
+# SRAM PIN DIODES (flow/diodes.tcl)
+place_macro_diodes
+check_placement -verbose
 
 # LAYER ADJUSTMENTS
 # Metal2 carries most cell pin access and Metal3 the short links between rows, so global routing leaves more of
@@ -52,6 +57,8 @@ repair_timing -setup -setup_margin 0.02
 # (runs/route-1), so the margin is 80 ps.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.08
+# Buffers that repair put ahead of an SRAM pin, or behind its output, take the pin off its diode's net.
+place_macro_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt
 
@@ -83,5 +90,6 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_design_area
+check_macro_diodes
 
 write_db $build/5_1_grt.odb

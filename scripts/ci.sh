@@ -34,6 +34,7 @@ step place make place
 step early signoff run signoff/cta.toml --early build/cta/3_place.odb --out build/ci/signoff_early
 step floorplan make check-floorplan
 step floorplan_fault make check-floorplan-fault
+step antenna_strict_fault make antenna-strict-fault
 
 echo "== signoff_sources"
 if wait $sources_pid; then
