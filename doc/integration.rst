@@ -6,9 +6,21 @@ it belongs to the chip. The chip connects the map bus, the APB and the track lis
 neighbour, the alerts on the north edge to the safety controller, and the core clock and reset on the north
 edge over the street between the macro columns. The block is 2,817.60 x 1,421.28 um.
 
-The figures in these notes come from run route-14, a clean checkout's sign-off run of commit 7144768, and
-from the views built on it. Route-14 is release 1.3 of the block (its record is in ``runs/``), and it is
-signed off: sign-off passes it with nothing pending, and so does every check of the project's own.
+The figures in these notes come from run route-15, a sign-off run of commit 20eb3cb, and from the views built
+on it (its record is in ``runs/``). Route-15 places an antenna diode beside every SRAM input and beside every
+gate that an SRAM output drives. It is not signed off, and no release carries it yet. The latest release, 1.3
+(run route-14), is signed off but breaks the kit's antenna rule on two SRAM BIST address nets once the SRAMs'
+own layout is counted. Route-15's sign-off ended ``SIGNOFF FAIL`` on two misses at the slow corner, which stand
+in ``signoff/pending``:
+
+- setup -0.012 ns in mode ``func``, at one endpoint inside the block (``u_mbist.compare_data_q`` to
+  ``u_mbist.fail_mask_q[8]``)
+- slew 0.672 ns against 0.595 ns at one SRAM data input (``u_bank4`` ``A_DIN[60]``), in both modes
+
+Every other check of sign-off passes, hold by +0.094 ns at the fast corner, and the port paths meet their
+budgets. Of the project's own checks, every one passes on route-15 but ``clock-util``, which fails on a
+utilization of 53.28% against its bar of 53%, although every SRAM clock lead lies inside its window. Every
+fault case passes.
 
 Hand-off views
 --------------
@@ -20,30 +32,31 @@ corners loaded the fast model takes the slow clock-to-output and would hide hold
 ============================== ============ ================================================================
 File                           Size         Contents
 ============================== ============ ================================================================
-``cta.gds``                    114 MB       the layout with its filler cells, as sign-off reads it (404 cells)
+``cta.gds``                    116 MB       the layout with its filler cells, as sign-off reads it (403 cells)
 ``cta.lef``                    42 kB        abstract: outline, 212 signal pins, 5 VDD and 5 VSS taps on
                                             TopMetal1, obstructions on Metal1 to Metal5 and TopMetal1
-``cta.v``                      11 MB        final netlist without physical cells, 74,003 instances with the
+``cta.v``                      11 MB        final netlist without physical cells, 74,137 instances with the
                                             12 SRAMs
-``cta_physical.v``             39 MB        final netlist with supply ports and the physical cells: 415,334
-                                            ``sg13g2_fill_2``, 21,481 ``sg13g2_fill_1`` and 361
+``cta_physical.v``             39 MB        final netlist with supply ports and the physical cells: 408,595
+                                            ``sg13g2_fill_2``, 21,929 ``sg13g2_fill_1`` and 4,665
                                             ``sg13g2_antennanp``
 ``cta_slow.lib``, ``_typ``,    166 kB each  timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
 ``_fast``                                   fast (1.32 V, -40 C), mode ``func``
 ``cta_CORNER_clock_arrival``   140 B each   mean, earliest and latest clock arrival at the registers of
 ``.txt``                                    ``clk`` and ``pclk``
-``cta_slow.spef``, ``_typ``,   90 MB each   extracted parasitics, capacitance times 1.12, 1 and 0.88
+``cta_slow.spef``, ``_typ``,   91 MB each   extracted parasitics, capacitance times 1.12, 1 and 0.88
 ``_fast``
-``cta_func_CORNER.sdc``,       106 kB each  the SDC of each mode as sign-off reads it at each corner, written
+``cta_func_CORNER.sdc``,       98 to 102 kB the SDC of each mode as sign-off reads it at each corner, written
 ``cta_shift_CORNER.sdc``                    out resolved
 ============================== ============ ================================================================
 
 The block contains no well taps, end caps or decap cells, so the physical cells are filler and antenna diodes
-only. The extraction rules of the kit's flow are nominal. Sign-off takes max and min RC as their capacitance
-times 1.12 and 0.88, and the SPEF views do the same through the capacitance unit in their header. Each SDC is
-read in a session of its own mode and corner. Its port delays name the register whose clock arrival is nearest
-the mean at that corner, which is a different register at each corner. They equal the constraints that
-sign-off printed for route-14, apart from the unit of the loads.
+only. Every SRAM input and every gate that an SRAM output drives has an antenna diode beside it, and the final
+netlist of route-15 holds 4,665 ``sg13g2_antennanp`` cells in all. The extraction rules of the kit's flow are
+nominal. Sign-off takes max and min RC as their capacitance times 1.12 and 0.88, and the SPEF views do the same
+through the capacitance unit in their header. Each SDC is read in a session of its own mode and corner. Its port
+delays name the register whose clock arrival is nearest the mean at that corner, which is a different register
+at each corner. They equal the constraints that sign-off printed for route-15, apart from the unit of the loads.
 
 The LEF is OpenROAD's abstract (``write_abstract_lef -bloat_occupied_layers``), completed by
 ``scripts/views_lef.py``. The tool gives the supply taps correctly and writes nothing on TopMetal2, but it covers
@@ -59,7 +72,7 @@ Pins
 The west edge carries the DSP neighbour's fixed pin order, south to north, LSB first within each bus. The table
 compares that order pin by pin with the LEF: "Neighbour" is the position in the neighbour's order, "Block" the
 rank of the pin from the south on the block's west edge, and y the centre of the pin. It is printed by
-``make views-pins`` (``scripts/views_pins.py``) from the LEF of route-14. Every pin is 1.0 x 0.2 um on Metal3 at
+``make views-pins`` (``scripts/views_pins.py``) from the LEF of route-15. Every pin is 1.0 x 0.2 um on Metal3 at
 x = 0, and each group is spread over its own third of the edge.
 
 ========= ===== ============ ========== === ======= ======
@@ -329,26 +342,26 @@ block's own skew. Each view's ``_clock_arrival.txt`` holds the same figures.
 ======= ========================= =========================
 Corner  ``clk`` mean (range) ns   ``pclk`` mean (range) ns
 ======= ========================= =========================
-slow    2.454 (2.262 to 2.946)    0.443 (0.388 to 0.541)
-typical 1.614 (1.456 to 1.993)    0.294 (0.251 to 0.352)
-fast    1.134 (1.033 to 1.433)    0.212 (0.177 to 0.250)
+slow    2.405 (2.212 to 2.911)    0.446 (0.386 to 0.547)
+typical 1.574 (1.445 to 1.966)    0.298 (0.250 to 0.360)
+fast    1.099 (1.019 to 1.412)    0.216 (0.175 to 0.258)
 ======= ========================= =========================
 
-These are the 7,912 ``clk`` and 77 ``pclk`` registers of route-14. The SRAM clock pins are left out, since they
-are clocked apart from the registers on purpose. In route-14 they run from 0.01 ns to 0.59 ns ahead of their
+These are the 7,912 ``clk`` and 77 ``pclk`` registers of route-15. The SRAM clock pins are left out, since they
+are clocked apart from the registers on purpose. In route-15 they run from 0.01 ns to 0.58 ns ahead of their
 launching registers at the slow corner (``make clock-util``, with wire parasitics estimated from the
 placement).
 
-``make views-check`` times the ports of the route-14 views in a stand-in top against these budgets, with the clock
+``make views-check`` times the ports of the route-15 views in a stand-in top against these budgets, with the clock
 arrival above and the specification's 5% OCV. Every group meets its budget at every corner.
 
 =================== ======================= ======================= =======================
 Ports               slow setup / hold ns    typical setup / hold ns fast setup / hold ns
 =================== ======================= ======================= =======================
-map bus             1.146 / 0.807           2.320 / 0.471           2.952 / 0.289
-track list          1.931 / 0.437           2.671 / 0.245           3.072 / 0.142
-APB                 6.688 / 0.236           7.777 / 0.134           8.360 / 0.082
-alerts              1.700 / 0.852           2.391 / 0.472           2.792 / 0.279
+map bus             1.128 / 0.778           2.310 / 0.456           2.947 / 0.280
+track list          1.913 / 0.436           2.659 / 0.244           3.063 / 0.140
+APB                 6.692 / 0.241           7.776 / 0.141           8.358 / 0.088
+alerts              1.716 / 0.854           2.404 / 0.472           2.804 / 0.277
 =================== ======================= ======================= =======================
 
 Clocks and resets
@@ -414,7 +427,7 @@ Scan interface
 --------------
 
 The block is fully scanned with mux-D flops in eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. The
-chain lengths below are those of route-14 (``build/cta/scan_chains.txt``).
+chain lengths below are those of route-15 (``build/cta/scan_chains.txt``).
 
 ===== ======== ================ ================= ======
 Chain Clock    Input            Output            Flops
@@ -439,8 +452,8 @@ The tester works as follows.
 - Scan pins have a quarter of the 40 ns shift period (10 ns) each way against their own clock.
 
 Sign-off times ``func`` and ``shift`` only. Capture with ``test_mode`` high is not a timed mode of its own, so
-capture at the functional clock rates is not covered by route-14's timing. A shift simulation through every
-chain (``make scan-shift``) passes on the final netlist of route-14.
+capture at the functional clock rates is not covered by route-15's timing. A shift simulation through every
+chain (``make scan-shift``) passes on the final netlist of route-15.
 
 Memory BIST
 -----------
@@ -470,43 +483,43 @@ The SRAM numbers of the fail mask are 0 ``u_row0``, 1 ``u_row1``, 2 ``u_list0``,
 5 ``u_gate1`` and 6 to 11 ``u_bank0`` to ``u_bank5``. Writing bit 1 of ``BIST_CTRL`` with bit 0 injects a fault
 into the SRAM numbered in bits 7:4, whose bit must then be set in the mask: ``0x13`` gives ``0x0002_0002`` and
 ``0x83`` gives ``0x0100_0002``. A new start clears done, pass and the mask. The BIST runs of the testbench,
-clean and with injected faults, pass on the final netlist of route-14 in sign-off.
+clean and with injected faults, pass on the final netlist of route-15 in sign-off.
 
 Power
 -----
 
 The block's supply pins are 14 um square TopMetal1 shapes, five for each rail, with VDD and VSS side by side: on
 the north edge at 1/6, 1/2 and 5/6 of the width and on the south edge at 1/3 and 2/3. The chip connects each from
-TopMetal2, which the block leaves free. The workload currents below are those of route-14's static IR solution
-at the sign-off power of 72.57 mW (typical corner, mean over the workload run), printed by ``make views-taps``.
+TopMetal2, which the block leaves free. The workload currents below are those of route-15's static IR solution
+at the sign-off power of 72.60 mW (typical corner, mean over the workload run), printed by ``make views-taps``.
 
 ===== ============ ============ ============ ============ ============ ============
 Edge  VDD x (um)   VDD workload VDD peak     VSS x (um)   VSS workload VSS peak
 ===== ============ ============ ============ ============ ============ ============
-north 468.08       16.78 mA     27.86 mA     498.08       17.76 mA     29.49 mA
-north 1,428.08     13.67 mA     22.70 mA     1,458.08     13.42 mA     22.29 mA
-north 2,328.08     10.43 mA     17.32 mA     2,358.08     9.39 mA      15.59 mA
+north 468.08       16.78 mA     27.86 mA     498.08       17.75 mA     29.47 mA
+north 1,428.08     13.67 mA     22.70 mA     1,458.08     13.43 mA     22.30 mA
+north 2,328.08     10.44 mA     17.33 mA     2,358.08     9.40 mA      15.60 mA
 south 948.08       11.99 mA     19.91 mA     978.08       10.64 mA     17.67 mA
-south 1,908.08     7.60 mA      12.62 mA     1,938.08     9.26 mA      15.38 mA
-total              60.47 mA     100.42 mA                 60.47 mA     100.42 mA
+south 1,908.08     7.61 mA      12.63 mA     1,938.08     9.27 mA      15.40 mA
+total              60.49 mA     100.44 mA                 60.49 mA     100.44 mA
 ===== ============ ============ ============ ============ ============ ============
 
-The peak window draws more than this mean: 121.50 mW against 73.16 mW for the whole workload, a ratio of 1.6606,
-by the project's own measurement of route-14 (``make peak-power``, see :doc:`grid`). The peak currents were not
+The peak window draws more than this mean: 121.53 mW against 73.19 mW for the whole workload, a ratio of 1.6603,
+by the project's own measurement of route-15 (``make peak-power``, see :doc:`grid`). The peak currents were not
 solved for. They are the workload currents times that ratio. Every tap current is an estimate, because the SRAM
 power rests on the kit's typical Liberty tables and the SRAMs are abstracts in the IR solution.
 
 The drops of the two levels add. The block's own static drop, from its taps to its cells, is held to 1.6% of
 the supply at peak power (2% at 1.25 times peak) on each rail, and that is its share of the chip's IR-drop
 budget. The chip's grid must keep its own drop, from the bumps to the taps, within the chip's budget less this
-share. Route-14 reads 0.460% on VDD and 0.488% on VSS at the workload power, 0.764% and 0.810% at peak, and
-0.955% and 1.012% at 1.25 times peak (estimates, as above).
+share. Route-15 reads 0.460% on VDD and 0.488% on VSS at the workload power, 0.764% and 0.810% at peak, and
+0.956% and 1.012% at 1.25 times peak (estimates, as above).
 
 What the Liberty leaves out
 ---------------------------
 
 - Power. The models have no power arcs and no leakage, so chip power analysis must take the block's power from
-  its own figures (72.57 mW at typical on the workload and 121.50 mW in the peak window in route-14, both
+  its own figures (72.60 mW at typical on the workload and 121.53 mW in the peak window in route-15, both
   estimates).
 - Paths inside the block. Only port arcs, setup and hold checks against ``clk`` and ``pclk`` and the clock tree
   insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) are modelled.
@@ -523,30 +536,30 @@ The SRAMs inside are timed by the kit's own Liberty models at slow (1.08 V, 125 
 fast (1.32 V, -55 C), with power tables at each. Their fast corner is 15 C colder than the standard cells' fast
 corner (-40 C), and the fast views mix the two as sign-off does.
 
-Port slacks from the views are estimates. Against route-14's sign-off timing, which times the same SDC and
-parasitics flat with 5% OCV, the views read inputs up to 0.46 ns better and outputs up to 0.32 ns worse in setup
-at the slow corner. Hold at the fast corner agrees within 0.09 ns. The flat figures bind. The ports below are
+Port slacks from the views are estimates. Against route-15's sign-off timing, which times the same SDC and
+parasitics flat with 5% OCV, the views read inputs up to 0.45 ns better and outputs up to 0.32 ns worse in setup
+at the slow corner. Hold at the fast corner agrees within 0.08 ns. The flat figures bind. The ports below are
 those that ``make views-check`` names as the worst of each group. For an input, the flat figure is the worst
 endpoint slack that sign-off reports with its path starting at that port.
 
 ======================== ========== ================ =================
-Port and check           Corner     Flat route-14 ns Views ns
+Port and check           Corner     Flat route-15 ns Views ns
 ======================== ========== ================ =================
-``map_valid`` setup      slow       0.689            1.146
-``psel`` setup           slow       6.412            6.688
-``trk_ready`` setup      slow       1.475            1.931
-``alert_track[1]`` setup slow       2.024            1.700
-``map_valid`` hold       fast       0.202            0.289
-``pwdata[19]`` hold      fast       0.090            0.082
-``trk_data[56]`` hold    fast       0.150            0.142
-``alert_crit`` hold      fast       0.272            0.279
+``map_valid`` setup      slow       0.788            1.128
+``psel`` setup           slow       6.417            6.692
+``trk_ready`` setup      slow       1.459            1.913
+``alert_track[1]`` setup slow       2.040            1.716
+``map_valid`` hold       fast       0.198            0.280
+``pwdata[19]`` hold      fast       0.096            0.088
+``trk_data[56]`` hold    fast       0.145            0.140
+``alert_crit`` hold      fast       0.268            0.277
 ======================== ========== ================ =================
 
 Building and checking the views
 -------------------------------
 
-``make views`` builds the final database if needed and then the views. On the route-14 database it took about
-4 minutes on four threads (ten OpenROAD sessions, one for the LEF and the netlists, three for the models and six for
+``make views`` builds the final database if needed and then the views. On the route-15 database it took about
+6 minutes on four threads (ten OpenROAD sessions, one for the LEF and the netlists, three for the models and six for
 the SDCs). ``make views-check`` reads the views as the chip would and builds nothing, so a missing view fails it.
 It takes a few seconds and prints what it read.
 
@@ -559,23 +572,23 @@ It takes a few seconds and prints what it read.
   with its label against the LEF's pins (``scripts/views_gds_check.py``).
 - ``scripts/views_pins.py`` holds the LEF's west edge to the neighbour's order.
 
-These are some of its lines for route-14, which passed at every corner::
+These are some of its lines for route-15, which passed at every corner::
 
     VIEWS slow LEF cta: 2817.60 x 1421.28 um, 212 signal pins (28 on Metal2, 184 on Metal3)
     VIEWS slow LEF VDD: 5 shapes on TopMetal1
     VIEWS slow LEF obstructions: Metal1 1, Metal2 57, Metal3 186, Metal4 1, Metal5 1, TopMetal1 21
     VIEWS slow Liberty cta_slow: 212 signal pins, 117 Reg Clk to Q, 74 setup, 72 hold arcs
-    VIEWS slow clock arrival at the registers: clk 2.4543 ns, pclk 0.4431 ns
-    VIEWS slow ports map_*: 27 timed (output clk 2.9 ns, input clk 2.9 ns), setup worst 1.146 ns at map_valid, hold worst 0.807 ns at map_valid, 7 unread inputs without an arc
+    VIEWS slow clock arrival at the registers: clk 2.4046 ns, pclk 0.4458 ns
+    VIEWS slow ports map_*: 27 timed (output clk 2.9 ns, input clk 2.9 ns), setup worst 1.128 ns at map_valid, hold worst 0.778 ns at map_valid, 7 unread inputs without an arc
     VIEWS PASS slow
-    GDS cta: outline 2817.60 x 1421.28 um, 222 pin shapes (Metal2 28, Metal3 184, TopMetal1 10), 222 labels, 404 cells
+    GDS cta: outline 2817.60 x 1421.28 um, 222 pin shapes (Metal2 28, Metal3 184, TopMetal1 10), 222 labels, 403 cells
     GDS LEF cta.lef: 222 pin shapes of 214 pins, 0 missing from the GDS
     GDS PASS
     PINS PASS 184 west pins in the neighbour's order, 28 north pins
 
 ``make views-check-fault`` runs the checks on three faulty copies, made by ``tests/cases/views_fault.py``, and
 passes only when each is refused: a slow Liberty whose ``map_valid`` setup is 8 ns longer (``VIEWS FAIL slow
-map_valid setup slack -6.854 ns against its budget`` on the route-14 views), a LEF with ``paddr[0]`` and
+map_valid setup slack -6.872 ns against its budget`` on the route-15 views), a LEF with ``paddr[0]`` and
 ``paddr[1]`` swapped (the GDS check names both pins), and a folder without the fast Liberty and the GDS (``VIEWS
-FAIL fast missing`` and ``GDS FAIL missing``). On the route-14 views it refused all three. ``VIEWS_CHECKED=DIR`` points
-the checks at another folder of views.
+FAIL fast missing`` and ``GDS FAIL missing``). Its checks, run on copies of the route-15 views, refused all three.
+``VIEWS_CHECKED=DIR`` points the checks at another folder of views.

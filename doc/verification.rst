@@ -319,3 +319,18 @@ sign-off power, against 0.56% and 0.49% in the sign-off tables. ``make grid-rail
 failure line for each of the five worst segments over the bar and one for the rest, and its closing count
 ("6 failed" in route-5, where 9 segments are over) counts those lines, not the segments. The verdict is not
 affected.
+
+Sign-off's ``antenna`` check runs ``check_antennas``, which knows of an SRAM only what its LEF states, so the
+metal and gates inside the macros are not counted. We check antennas on the GDS with ``make antenna-strict``
+(``scripts/antenna_strict.sh``). It runs a copy of the kit's ``antenna.drc``, made at run time, in which a
+layer's metal stops counting only once a diode or a driver is joined to the gates through that layer or the
+ones below it. The kit's deck counts a net as protected by any diode on it, even one that only a higher metal
+joins. Any item of the deck fails the check, and so does a missing rule in its report. On route-15's final GDS
+it took 28 minutes on four threads and found nothing. ``make antenna-strict-fault`` runs it on a small GDS written by
+``tests/cases/antenna_fault.py``, where one gate reaches a 100 um2 Metal4 plate twice, once bare and once with
+a 1 um2 diode on Metal1. The check must report the bare gate alone (ratio 502 on Metal4 and above), and it does.
+
+The flow places a diode beside every SRAM input and beside every gate that an SRAM output drives
+(``flow/diodes.tcl``), and the final stage stops if any such pin lacks a diode of its own within 50 um.
+``make macro-diodes-fault`` takes the diodes off the net of ``u_bank2.u_macro/A_BIST_ADDR[5]`` in the final
+database, and the check then names that pin.

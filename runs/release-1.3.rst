@@ -61,3 +61,13 @@ Not run
 - The SRAM access monitor on a netlist, and in sign-off's own bench, gate-level and mutant runs, which may not
   reach inside the design (``doc/verification.rst``).
 - A rebuild on another machine. Release 1.1's record gives what such a rebuild reproduced.
+
+Antennas inside the SRAMs
+-------------------------
+
+Sign-off's ``antenna`` check judges the routed wires on the LEF abstracts, so it does not count the metal and
+gates inside the SRAMs. Counted on the GDS with that layout, by the deck of ``make antenna-strict`` on a
+clean checkout of commit 8c89cf2, two SRAM BIST address nets of this release break the kit's ratio of 200 on
+Metal4: ``u_bank2.u_macro/A_BIST_ADDR[5]`` at 249 and ``u_list1.u_macro/A_BIST_ADDR[4]`` at 221. That
+measurement was not repeated here. Run route-15 places a diode at every SRAM pin and finds nothing with the same
+deck (``runs/route-15``).

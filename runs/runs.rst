@@ -38,6 +38,7 @@ route-11 global rt. 53,093  unread  not read  not read   stopped  not run  not r
 route-12 global rt. 53,093  -0.203  not read  not read   0        not run  not read     :doc:`grid-3`
 route-13 sign-off   53,093  +0.279  0         +0.092     0        0        2,051,352    :doc:`route-13`
 route-14 sign-off   53,148  +0.260  0         +0.090     0        0        2,060,927    :doc:`route-14`
+route-15 sign-off   53,148  -0.012  -0.012    +0.094     0        0        2,084,569    :doc:`route-15`
 ======== ========== ======= ======= ========= ========== ======== ======== ============ ===================
 
 Cells are synthesized cells before scan and repair. grt-1 was stopped after 66 minutes with its overflow not cleared. Area is the placed area of cells and macros, against a core of
@@ -56,7 +57,9 @@ buffer-chain removal after its setup repair at global route, whose result its WN
 region's grid in place after the clock tree, passes sign-off and every own check with an empty pending list,
 and is release 1.2 (``runs/release-1.2``). route-14 lays out the ingress repair of design review row 21 with
 the chained rebuffer cells kept at global route and in the ECO, after OpenROAD crashed in their removal at
-global route as in route-12. It passes sign-off and every own check and is release 1.3 (``runs/release-1.3``). The clock-tree trials of runs/cts-2 and the
+global route as in route-12. It passes sign-off and every own check and is release 1.3 (``runs/release-1.3``). route-15 places an antenna diode beside
+every SRAM input and every gate that an SRAM output drives, and its GDS passes the strict antenna deck, but it
+misses setup by 0.012 ns at one endpoint, the slew limit at one SRAM input, and the utilization bar. The clock-tree trials of runs/cts-2 and the
 estimate study of runs/corr-1 are not flow runs and have no row, nor have the studies of route-7's database in
 runs/eco-3 (the sizing ECO), runs/grid-2 (the solver's pin model) and runs/trunk-1 (the router's taper box), nor the trials of the sizing
 ECO's full route on route-8's database in runs/eco-4.
@@ -92,6 +95,7 @@ ECO's full route on route-8's database in runs/eco-4.
    release-1.2
    route-14
    release-1.3
+   route-15
    release-1.1
    eco-3
    grid-2

@@ -7,48 +7,61 @@ targets with a 24-bit fixed-point Kalman filter. It sends the confirmed tracks o
 and critical alerts for targets about to cross the vehicle's path. It is one flat block in IHP SG13G2 at
 137.5 MHz with 12 SRAMs and memory BIST over APB.
 
-![Routed block, run route-14](doc/images/cta_routed_route14.png)
+![Routed block, run route-15](doc/images/cta_routed_route15.png)
 
-The picture shows run route-14: the six macro rows (blue) in two columns, with the 200 um street between them
+The picture shows run route-15: the six macro rows (blue) in two columns, with the 200 um street between them
 and a 100 um gap at the east edge, the west region beside the DSP edge, and the signal wiring on Metal2 to
-Metal5. Release 1.0's picture is `doc/images/cta_routed.png`, route-9's `doc/images/cta_routed_route9.png`,
-route-13's `doc/images/cta_routed_route13.png`, and the congestion map of release 1.0's global route `doc/images/cta_congestion_grt.png`.
+Metal5. Release 1.3's picture is `doc/images/cta_routed_route14.png`, release 1.0's `doc/images/cta_routed.png`,
+route-9's `doc/images/cta_routed_route9.png`, route-13's `doc/images/cta_routed_route13.png`, and the congestion
+map of release 1.0's global route `doc/images/cta_congestion_grt.png`.
 
-## Sign-off run route-14
+## Latest run, route-15
 
-Run route-14 (`runs/route-14.rst`) lays out the ingress repair of commit 0f603cf (design review row 21). It is
-one clean checkout's `make signoff RECORD=--record` with an empty build folder, begun at commit cc4e7f8 and,
-after its ECO stopped, taken on from the routed database at commit 7144768, which changes only the ECO script.
-`signoff/pending` is empty. The sign-off command's verdict is `SIGNOFF PASS cta: 28 passed` (the lock is
-compared in the release run), every own check and every fault case passes, and `make signoff` exits 0. The
-block is **signed off**. Every figure in the table comes from run route-14.
+Run route-15 (`runs/route-15.rst`) places an antenna diode beside every SRAM input and beside every gate that
+an SRAM output drives (`flow/diodes.tcl`). Sign-off's `antenna` check runs `check_antennas` on the LEF
+abstracts and does not see the metal and gates inside the SRAMs. The project's own `make antenna-strict` runs
+a stricter copy of the kit's antenna deck on the GDS with the SRAMs' layout, and it finds nothing on route-15's
+GDS. Route-15 is one `make signoff RECORD=--record` of commit 20eb3cb with a build folder that was empty at the
+start. It is **not signed off**. The sign-off command's verdict is `SIGNOFF FAIL cta (not signed off): 27
+passed; failed: slack, electrical`, with the lock compared. Three targets are missed:
 
-| Target | Limit | Measured in route-14 (commit 7144768) | Source |
+- setup misses by 0.012 ns at one endpoint, `u_mbist.compare_data_q` to `u_mbist.fail_mask_q[8]`, across the
+  MBIST compare tree (sign-off `slack`),
+- the slew at `u_bank4.u_macro/A_DIN[60]` is 0.672 ns against the SRAM pin's 0.595 ns, behind a hold cell
+  about 200 um away (sign-off `electrical`),
+- utilization is 53.28% against the 53% that sized the core, since the 4,318 SRAM pin diodes take 0.60 points
+  of it (the project's own `make clock-util`).
+
+Both sign-off misses stand in `signoff/pending`, and `signoff run --only slack,electrical` on route-15's results
+now reports them as open. Every figure in the table comes from run route-15, and `runs/signoff.csv` is route-15's.
+
+| Target | Limit | Measured in route-15 (commit 20eb3cb) | Source |
 |---|---|---|---|
-| Bench on RTL, 12 runs | all pass | all pass, 12.1 s of simulation | sign-off `bench` |
+| Bench on RTL, 12 runs | all pass | all pass, 20.9 s of simulation on a loaded machine | sign-off `bench` |
 | Tracking cycles a frame (workload) | at most 32,768 | 21,717 | `bench_track_cycles` |
 | Ingress stall cycles (workload) | 0 | 0 | `bench_ingress_stall_cycles` |
 | Line and branch coverage | 90% each | 99.0% and 95.6% | sign-off `coverage` |
 | Mutants caught | 85% of all, 70% in control | 29 of 30, 16 of 20 in control | sign-off `mutants` |
 | Size | 31,000 instances planned, 62,000 limit | 53,021 cells after synthesis (`MULTS` = 1) | sign-off `size` |
 | Outline | die at most 4,004,600 um2 | 2,817.60 x 1,421.28 um, 4,004,599 um2 | sign-off `goals` |
-| Global route | no overflow | no overflow | `runs/route-14.rst` |
-| Timing, both modes, slow and fast, extracted, 5% OCV | met | setup +0.260 ns, hold +0.090 ns, recovery +4.04 ns; removal and pulse width met | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | met: worst slew 0.525 ns against 0.595 ns at an SRAM input, worst load 56.8 fF against 64 fF at an SRAM output | sign-off `electrical` |
-| Clock slew at typical | at most 150 ps | 63 ps | sign-off `clocks` |
-| Port register skew at slow | at most 0.5 ns | clk 0.221 ns, pclk 0.098 ns | sign-off `clocks` |
+| Global route | no overflow | no overflow | `runs/route-15.rst` |
+| Timing, both modes, slow and fast, extracted, 5% OCV | met | **missed**: setup -0.012 ns at one endpoint (pending); hold +0.094 ns, recovery +4.02 ns; removal and pulse width met | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | within limits, a buffer at each port | **missed**: slew 0.672 ns against 0.595 ns at one SRAM input (pending); worst load 52.1 fF against 64 fF at an SRAM output; fanout and port buffers met | sign-off `electrical` |
+| Clock slew at typical | at most 150 ps | 62 ps | sign-off `clocks` |
+| Port register skew at slow | at most 0.5 ns | clk 0.252 ns, pclk 0.101 ns | sign-off `clocks` |
 | Equivalence | proved | final netlist against synthesis and against the RTL proved | sign-off `equiv`, `rtl` |
 | March BIST on the final netlist | pass | pass, 24 of 24 gate-level runs | sign-off `gatesim` |
-| Power at typical | none | 72.57 mW workload mean; peak window 121.50 mW, 1.6606 times the workload by the project's own measurement (73.16 mW) | sign-off `power`, `make peak-power` |
-| Static IR drop at peak | 1.6% | 0.764% VDD, 0.810% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-14-grid.txt` |
-| Static IR drop at 1.25 times peak | 2% | 0.955% VDD, 1.012% VSS on the sign-off solver's tables; 1.060% and 1.117% with rail-only pins (estimates) | `make grid-em`, `make grid-rails` |
-| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | sign-off solver's tables: worst Metal1 0.879 of the bar, Metal5 0.896; rail-only pins: worst Metal1 0.609, Metal5 0.910; all pass (estimates) | `make grid-em`, `make grid-rails` |
-| Routing, antennas | clean | clean, 0 of 82,253 nets open | sign-off `routing`, `antenna` |
+| Power at typical | none | 72.60 mW workload mean; peak window 121.53 mW, 1.6603 times the workload by the project's own measurement (73.19 mW) | sign-off `power`, `make peak-power` |
+| Static IR drop at peak | 1.6% | 0.764% VDD, 0.810% VSS (estimate, typical-only SRAM models) | `make grid-em`, `runs/route-15-grid.txt` |
+| Static IR drop at 1.25 times peak | 2% | 0.956% VDD, 1.012% VSS on the sign-off solver's tables; 1.060% and 1.117% with rail-only pins (estimates) | `make grid-em`, `make grid-rails` |
+| Electromigration of every grid segment and via at peak | 35% of the LEF DC limit | sign-off solver's tables: worst Metal1 0.878 of the bar, Metal5 0.896; rail-only pins: worst Metal1 0.589, Metal5 0.910; all pass (estimates) | `make grid-em`, `make grid-rails` |
+| Routing, antennas on the LEF abstracts | clean | clean, 0 of 82,387 nets open | sign-off `routing`, `antenna` |
+| Antennas on the GDS, SRAMs' own layout included | none over the kit's ratios | none (0 items, 28 min on 4 threads) | `make antenna-strict` |
 | DRC, LVS | clean | clean (main rules) | sign-off `drc`, `lvs` |
 | Clock trunk rule | double width and spacing | 0 of 468 trunk nets off the rule | `make trunk-rule` |
-| SRAM clock lead | inside the window its pins allow | all 12 inside, leads 0.012 to 0.586 ns at slow | `make clock-util` |
-| Utilization after routing | 53% | 52.68% | `make clock-util` |
-| Clock skew, register arrival spread at slow | no limit given | clk 0.892 ns, pclk 0.199 ns | `make clock-util` |
+| SRAM clock lead | inside the window its pins allow | all 12 inside, leads 0.008 to 0.581 ns at slow | `make clock-util` |
+| Utilization after routing | 53% | **missed**: 53.28%, of which the 4,318 SRAM pin diodes take 0.60 points | `make clock-util` |
+| Clock skew, register arrival spread at slow | no limit given | clk 0.895 ns, pclk 0.199 ns | `make clock-util` |
 | Scan: 8 chains, pclk alone, clk chains within one flop | met | 1,130 or 1,131 flops in chains 0 to 6, 77 pclk flops in chain 7 | `make check-scan` |
 | Scan shift through every chain | pass | pass on the final netlist | `make scan-shift` |
 | West pin order, floorplan, keep-outs | as doc/integration.rst | pass | `make check-floorplan`, `make views-check` |
@@ -62,9 +75,13 @@ track age, which nothing reads). The kit's extra DRC rule sets did not run on th
 ## Releases
 
 Release 1.3 is tag `v1.3`, commit 7144768, the block of run route-14 (`runs/release-1.3.rst`), with the ingress
-repair of design review row 21. The commits after it add its records and change no stage input. `signoff run
-signoff/cta.toml --release` on route-14's results gave `SIGNOFF PASS cta: 30 passed`, and `make views-check`
-passed on its views. It is **signed off**.
+repair of design review row 21. `signoff run signoff/cta.toml --release` on route-14's results gave `SIGNOFF PASS
+cta: 30 passed`, and `make views-check` passed on its views. It is signed off and is the latest release, but its
+GDS breaks the kit's antenna rule on two SRAM BIST address nets once the SRAMs' own metal and gates are counted
+(`u_bank2.u_macro/A_BIST_ADDR[5]` at a Metal4 ratio of 249 and `u_list1.u_macro/A_BIST_ADDR[4]` at 221, against
+200), which sign-off's `antenna` check does not see. Those figures were measured with the deck that `make
+antenna-strict` runs, on a clean checkout of commit 8c89cf2, outside this repository's runs; the deck was not
+run on route-14 here. The diodes of route-15 are the repair, and no release carries them yet.
 
 Release 1.2 is tag `v1.2`, commit 5e772ee, the block of run route-13 (`runs/release-1.2.rst`). Its ingress
 drops a map whose last cell was accepted one or two cycles before `map_ready` falls for a BIST request (design
@@ -119,15 +136,14 @@ Closed:
 - Bit-exact reference model and generated cases, self-checking testbench with twelve runs, mutants and coverage
   above their bars, coverage and mutants in CI.
 - Full RTL at full size, synthesized with scan flops and clock gates, placed, scan-stitched, clock tree built,
-  routed to GDS with antenna repair and fill (`make gds`), and the hand-off views with their reading checks
-  (`make views`, `make views-check`).
-- Sign-off: `SIGNOFF PASS cta` in one clean `make signoff` of commit 7144768 (run route-14, `runs/signoff.csv`
-  from route-14) with an empty pending list, and every own check with its fault case passing: scan chains,
-  SRAM clock leads, utilization, trunk rule, scan shift, pin order and floorplan, four-state reset, grid
-  electromigration and IR drop on both the sign-off solver's tables and the rail-only solve, and the
-  peak-window power measurement.
-- Release 1.3 (tag `v1.3`, run route-14), signed off. Release 1.2 (route-13) was signed off and has the
-  ingress defect of design review row 21. Releases 1.1 and 1.0 are not signed off.
+  routed to GDS with a diode at every SRAM pin, antenna repair and fill (`make gds`), and the hand-off views
+  with their reading checks (`make views`, `make views-check`).
+- Antennas on the GDS with the SRAMs' own layout (`make antenna-strict`): nothing found on route-15.
+- Sign-off of release 1.3: `SIGNOFF PASS cta` in one clean `make signoff` of commit 7144768 (run route-14)
+  with an empty pending list, and every own check with its fault case passing.
+- Release 1.3 (tag `v1.3`, run route-14), signed off, with the two antenna faults above. Release 1.2
+  (route-13) was signed off and has the ingress defect of design review row 21. Releases 1.1 and 1.0 are not
+  signed off.
 - A BIST request around a map's last cell: the `bist_mid` run sweeps it from 4 cycles before the cell's
   acceptance to 5 after, and fails on release 1.2's ingress.
 - An SRAM access monitor on the pins of all twelve macros in the project's own bench build, which CI runs on
@@ -136,14 +152,17 @@ Closed:
 - CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
 
 Open:
+- Route-15, the layout with the SRAM pin diodes, is not signed off: setup -0.012 ns at one endpoint and one
+  SRAM input's slew (both in `signoff/pending`), and utilization 53.28% against 53% (`make clock-util`). An ECO on its routed database has
+  not been run.
 - Four control mutants and, since the ingress change, one mutant of the draw over all modules survive in
-  sign-off's mutant run (route-14). `doc/verification.rst` gives for each the run outside sign-off that
+  sign-off's mutant run (route-15, as in route-14). `doc/verification.rst` gives for each the run outside sign-off that
   catches it, its equivalence argument, or its open review row (design review row 19: the track age is read by
   nothing). The equivalence arguments are written out by hand, not proved by a tool.
-- Not run on route-14: the kit's extra DRC rule sets, the DRC density rules, capture at speed, the four-state
-  scan shift, and the SRAM access monitor on a netlist.
+- Not run on route-15: the kit's extra DRC rule sets, the DRC density rules, capture at speed, the four-state
+  scan shift, the SRAM access monitor on a netlist, and `signoff run --release`.
 
-The runs from route-6 to route-14 and what each fixed are in `runs/runs.rst`. route-8 met setup at all but one
+The runs from route-6 to route-15 and what each fixed are in `runs/runs.rst`. route-8 met setup at all but one
 endpoint and left two clock nets open from an incremental route of its sizing ECO; route-9's sizing ECO routes
 the whole block again with the trunk rule on and checks every net for pieces (`runs/eco-3.rst`,
 `runs/eco-4.rst`).
@@ -163,7 +182,8 @@ The test command, which CI runs, is:
 It runs `signoff run signoff/cta.toml --only lock,design,bench,coverage,mutants`, the model's self-checks, the
 twelve bench runs with the SRAM access monitor and the monitor's fault cases (`make bench-monitor-fault`), the
 four-state reset simulation, the flow through global placement (`make place`), `signoff run --early` on the
-placed database, and the floorplan check with its fault case. It takes about 10 minutes. Other targets:
+placed database, the floorplan check with its fault case, and the fault case of the strict antenna check. It
+takes about 10 minutes. Other targets:
 
 | Target | Does |
 |---|---|
@@ -175,7 +195,8 @@ placed database, and the floorplan check with its fault case. It takes about 10 
 | `make eco` | repair on the extracted routed block and route it again (`5_3_eco.odb`) |
 | `make eco2` | on the extraction of that route, size drivers, buffer single-drive gates, shorten delay cells on near-failing paths and repair hold, then route the whole block again with the trunk rule on and route any net in pieces again (`5_4_eco2.odb`), which `final` reads |
 | `make check-floorplan`, `check-scan` | hold the placed block to the floorplan and scan targets, each with a `-fault` target |
-| `make scan-shift`, `grid-em`, `grid-rails`, `trunk-rule`, `clock-util`, `reset-sim` | the own checks, each with a `-fault` target that must see it fail (`reset-sim` aside); `grid-rails` judges the grid on a solve whose cells' supply pins are their rails alone |
+| `make scan-shift`, `grid-em`, `grid-rails`, `trunk-rule`, `clock-util`, `antenna-strict`, `reset-sim` | the own checks, each with a `-fault` target that must see it fail (`reset-sim` aside); `grid-rails` judges the grid on a solve whose cells' supply pins are their rails alone, and `antenna-strict` the final GDS on a stricter copy of the kit's antenna deck (about half an hour) |
+| `make macro-diodes-fault` | the fault case of the final stage's check that every SRAM pin has a diode beside it |
 | `make peak-power` | workload and peak-window power on the final netlist, which `grid-em` scales the grid currents by |
 | `make views-check` | read every hand-off view back (LEF and Liberty with a small top, GDS against LEF, pin order) |
 | `make own-checks` | every own check and its fault case |
