@@ -149,12 +149,13 @@ Closed:
 - An SRAM access monitor on the pins of all twelve macros in the project's own bench build, which CI runs on
   all twelve bench runs with cases that must fail (`doc/verification.rst`). Sign-off's bench may not reach
   inside the design, so its runs do not carry the monitor.
-- CI: sign-off on sources, the flow through global placement, the early sign-off run and the floorplan check.
+- CI: sign-off on sources, the flow through global placement, the early sign-off run, the floorplan check and
+  the strict antenna check's fault case.
 
 Open:
 - Route-15, the layout with the SRAM pin diodes, is not signed off: setup -0.012 ns at one endpoint and one
-  SRAM input's slew (both in `signoff/pending`), and utilization 53.28% against 53% (`make clock-util`). An ECO on its routed database has
-  not been run.
+  SRAM input's slew (both in `signoff/pending`), and utilization 53.28% against 53% (`make clock-util`). An
+  ECO on its routed database has not been run.
 - Four control mutants and, since the ingress change, one mutant of the draw over all modules survive in
   sign-off's mutant run (route-15, as in route-14). `doc/verification.rst` gives for each the run outside sign-off that
   catches it, its equivalence argument, or its open review row (design review row 19: the track age is read by
