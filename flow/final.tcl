@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/diodes.tcl
-read_db $build/5_4_eco2.odb
+read_db $build/5_5_eco3.odb
 design_settings
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
