@@ -221,6 +221,12 @@ foreach row $fixed {
     incr unfixed
 }
 puts "FLOW ECO3: wires of $unfixed nets marked ROUTED again"
+# The shapes of each net were compared when it was written; its patches are compared here, read from a new DEF.
+write_def $build/5_5_eco3_wires.def
+set changed [changed_wire_rects $build/5_5_eco3_wires.def $dbu $fixed]
+file delete $build/5_5_eco3_wires.def
+if {[llength $changed]} { error "patches changed on [llength $changed] nets held FIXED: [lrange $changed 0 9]" }
+puts "FLOW ECO3: patches of the [llength $fixed] nets held FIXED unchanged"
 set violations [check_antennas -report_file $build/5_5_eco3_antennas.rpt]
 puts "FLOW ECO3 antenna repair rounds: $rounds, nets still in violation: $violations"
 if {![design_is_routed]} {

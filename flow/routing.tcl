@@ -118,12 +118,27 @@ proc wire_signature {wire} {
     return [lsort $shapes]
 }
 
+# Names the nets among rows of {net rects} whose patches in a new DEF of the block differ from the rects given.
+proc changed_wire_rects {def_file dbu rows} {
+    set now [wire_rects $def_file $dbu]
+    set changed {}
+    foreach row $rows {
+        lassign $row net rects
+        set name [$net getName]
+        set found [expr {[dict exists $now $name] ? [dict get $now $name] : {}}]
+        if {$found ne $rects} { lappend changed $name }
+    }
+    return $changed
+}
+
 proc junction {junctions id net} {
     if {![dict exists $junctions $id]} { error "net [$net getName]: junction $id is not a point or via" }
     return [dict get $junctions $id]
 }
 
-proc set_wire_type {net type rects} {
+# drop_last leaves out the end of the wire's last segment, as a faulty encoding would; only the fault case asks
+# for it.
+proc set_wire_type {net type rects {drop_last 0}} {
     set wire [$net getWire]
     if {$wire eq "NULL"} return
     set before [wire_signature $wire]
@@ -182,6 +197,14 @@ proc set_wire_type {net type rects} {
         }
         if {[llength $record]} { lappend ops $record }
         set op [$decoder next]
+    }
+    if {$drop_last} {
+        for {set i [expr {[llength $ops] - 1}]} {$i >= 1} {incr i -1} {
+            if {[lindex $ops $i 0] in {POINT POINT_EXT} && [lindex $ops $i-1 0] in {POINT POINT_EXT}} {
+                set ops [lreplace $ops $i $i]
+                break
+            }
+        }
     }
     # Encode them again with the new type; junction ids map from the old stream to the new one.
     set encoder [odb::dbWireEncoder]
