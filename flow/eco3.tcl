@@ -180,47 +180,124 @@ global_route -end_incremental -congestion_report_file $build/5_5_eco3_congestion
 write_def $build/5_5_eco3_wires.def
 set rects [wire_rects $build/5_5_eco3_wires.def $dbu]
 file delete $build/5_5_eco3_wires.def
-set fixed {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set net_rects [expr {[dict exists $rects [$net getName]] ? [dict get $rects [$net getName]] : {}}]
-    set_wire_type $net FIXED $net_rects
-    lappend fixed [list $net $net_rects]
-}
-puts "FLOW ECO3: wires of [llength $fixed] nets marked FIXED"
 
-set route_args [list -output_drc $build/5_5_eco3_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas -report_file $build/5_5_eco3_antennas.rpt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_args
-    incr rounds
+# ROUTER'S CHECK
+# With every other wire FIXED the router reported no violation, but the checker that sign-off runs found one of
+# the routed nets shorted to a FIXED one on Metal2 over a resized gate's pin (route-16). The router's checker
+# run in this session after the route, with the wires ROUTED again, did not see it either (trial on route-15's
+# database), and run on the written database it did. So after each route the database is written and the
+# checker runs on it in a session of its own; a violation that involves a net routed here makes the other
+# nets in it free to move too, and the block is routed again, three times at most. The checker's markers on
+# clock nets of a non-default rule alone were in the block before and are left to sign-off, which holds those
+# nets to the LEF's spacing.
+proc fresh_checker {build} {
+    write_db $build/5_5_eco3_check.odb
+    set handle [open $build/5_5_eco3_check.tcl w]
+    puts $handle "read_db $build/5_5_eco3_check.odb"
+    puts $handle "drt::check_drc -output_file $build/5_5_eco3_check.rpt"
+    puts $handle "puts \"ECO3 CHECKER DONE\""
+    close $handle
+    file delete -force $build/5_5_eco3_check.rpt
+    exec openroad -exit -no_init -no_splash -threads 8 $build/5_5_eco3_check.tcl >& $build/5_5_eco3_check.log
+    file delete $build/5_5_eco3_check.odb
+    set handle [open $build/5_5_eco3_check.log]
+    set log [read $handle]
+    close $handle
+    if {![string match "*ECO3 CHECKER DONE*" $log]} { error "the router's checker did not finish ($build/5_5_eco3_check.log)" }
+    # The checker may write no report when it finds nothing.
+    if {![file exists $build/5_5_eco3_check.rpt]} { close [open $build/5_5_eco3_check.rpt w] }
+    return $build/5_5_eco3_check.rpt
 }
-for {set pass 1} {1} {incr pass} {
-    set open [open_nets $block]
-    puts "FLOW ECO3 route pass $pass: [llength $open] open nets[expr {[llength $open] ? ": [join [lrange [lmap net $open { $net getName }] 0 9]]" : ""}]"
-    if {![llength $open]} break
-    if {$pass == 3} { error "nets still open after three routes" }
-    foreach net $open {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+proc checker_nets {report} {
+    set handle [open $report]
+    set violations {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set nets {}
+            foreach source [regexp -all -inline {net:\S+} $sources] { lappend nets [string range $source 4 end] }
+            lappend violations $nets
+        }
     }
+    close $handle
+    return $violations
+}
+
+set free $dirty
+set route_args [list -output_drc $build/5_5_eco3_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
+for {set round 1} {1} {incr round} {
+    set fixed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[dict exists $free [$net getName]]} continue
+        set net_rects [expr {[dict exists $rects [$net getName]] ? [dict get $rects [$net getName]] : {}}]
+        set_wire_type $net FIXED $net_rects
+        lappend fixed [list $net $net_rects]
+    }
+    puts "FLOW ECO3 round $round: wires of [llength $fixed] nets marked FIXED, [dict size $free] nets free"
+
     detailed_route {*}$route_args
+    set rounds 0
+    while {[check_antennas -report_file $build/5_5_eco3_antennas.rpt] && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        detailed_route {*}$route_args
+        incr rounds
+    }
+    for {set pass 1} {1} {incr pass} {
+        set open [open_nets $block]
+        puts "FLOW ECO3 route pass $pass: [llength $open] open nets[expr {[llength $open] ? ": [join [lrange [lmap net $open { $net getName }] 0 9]]" : ""}]"
+        if {![llength $open]} break
+        if {$pass == 3} { error "nets still open after three routes" }
+        foreach net $open {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_route {*}$route_args
+    }
+    if {[file size $build/5_5_eco3_drc.rpt] > 0} { error "the ECO route left violations in $build/5_5_eco3_drc.rpt" }
+
+    # A net held FIXED was routed again only if it was open, and then its new wire is ROUTED already.
+    set unfixed 0
+    foreach row $fixed {
+        lassign $row net net_rects
+        if {[$net getWire] eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        $decoder next
+        if {[$decoder getWireType] ne "FIXED"} continue
+        set_wire_type $net ROUTED $net_rects
+        incr unfixed
+    }
+    puts "FLOW ECO3 round $round: wires of $unfixed nets marked ROUTED again"
+
+    set report [fresh_checker $build]
+    set involved [dict create]
+    set ours 0
+    set others 0
+    foreach nets [checker_nets $report] {
+        set routed_here 0
+        foreach name $nets {
+            if {[dict exists $free $name]} { set routed_here 1 }
+        }
+        if {!$routed_here} {
+            incr others
+            continue
+        }
+        incr ours
+        foreach name $nets {
+            if {![dict exists $free $name]} { dict set involved $name 1 }
+        }
+    }
+    puts "FLOW ECO3 round $round: router's checker, $ours markers on nets routed here, $others on other nets"
+    if {$ours == 0} break
+    if {$round == 3} { error "the router's checker still finds violations on nets routed here after three rounds" }
+    if {[dict size $involved] == 0} { error "the router's checker finds violations among nets routed here alone" }
+    foreach name [dict keys $involved] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "the router's checker names net $name, which the block does not hold" }
+        puts "FLOW ECO3 round $round: net $name set free"
+        dict set free $name $net
+    }
 }
-if {[file size $build/5_5_eco3_drc.rpt] > 0} { error "the ECO route left violations in $build/5_5_eco3_drc.rpt" }
-set unfixed 0
-foreach row $fixed {
-    lassign $row net net_rects
-    # A fixed net that was open was routed again above, and its new wire is ROUTED already.
-    if {[$net getWire] eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    $decoder next
-    if {[$decoder getWireType] ne "FIXED"} continue
-    set_wire_type $net ROUTED $net_rects
-    incr unfixed
-}
-puts "FLOW ECO3: wires of $unfixed nets marked ROUTED again"
+
 # The shapes of each net were compared when it was written; its patches are compared here, read from a new DEF.
 write_def $build/5_5_eco3_wires.def
 set changed [changed_wire_rects $build/5_5_eco3_wires.def $dbu $fixed]
