@@ -26,7 +26,7 @@ signoff-early: place
 # The whole block is rebuilt to GDS and the views, then judged by the sign-off command and by the project's own
 # checks, which all run even when one fails. RECORD=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-scan reset-sim scan-shift grid-em grid-rails trunk-rule clock-util antenna-strict
-OWN_FAULTS := check-floorplan-fault check-scan-fault peak-power-fault scan-shift-fault grid-em-fault grid-rails-fault trunk-rule-fault clock-util-fault antenna-strict-fault macro-diodes-fault wire-type-fault
+OWN_FAULTS := check-floorplan-fault check-scan-fault peak-power-fault scan-shift-fault grid-em-fault grid-rails-fault trunk-rule-fault clock-util-fault antenna-strict-fault macro-diodes-fault wire-type-fault checker-fault
 
 signoff: gds views
 	signoff run signoff/cta.toml $(RECORD) --out build/signoff/cta > build/signoff_cta.log 2>&1; \

@@ -334,3 +334,15 @@ The flow places a diode beside every SRAM input and beside every gate that an SR
 (``flow/diodes.tcl``), and the final stage stops if any such pin lacks a diode of its own within 50 um.
 ``make macro-diodes-fault`` takes the diodes off the net of ``u_bank2.u_macro/A_BIST_ADDR[5]`` in the final
 database, and the check then names that pin.
+
+The third ECO (``flow/eco3.tcl``) routes again only the nets of the cells that it changes and holds every other
+wire for the router by writing it as FIXED, then writes it back as ROUTED (``flow/routing.tcl``). Each net so
+written must keep its shapes, and its patches, which the Tcl interface cannot read from a wire and which come
+from a DEF of the block, must number as many as the wire holds. After the route a new DEF must give every held
+net the patches it had. ``make wire-type-fault`` writes one net of the final database with a patch short, a
+patch too many, a patch moved by 10 nm and a segment end lost, and each of the four is caught. Written as FIXED
+and back as ROUTED, all 74,439 nets of route-15's second-ECO database gave a DEF equal byte for byte to the
+first (``runs/route-16``). The stage then runs the router's checker on its written database in a session of
+its own, since in the routing session it missed a short against a held wire (``runs/route-16``), and routes
+again with the nets of any marker on its own nets free to move. ``make checker-fault`` lays a Metal2 segment of
+one net over that of another in the final database, and the checker reports the short between the two.

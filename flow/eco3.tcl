@@ -190,38 +190,6 @@ file delete $build/5_5_eco3_wires.def
 # nets in it free to move too, and the block is routed again, three times at most. The checker's markers on
 # clock nets of a non-default rule alone were in the block before and are left to sign-off, which holds those
 # nets to the LEF's spacing.
-proc fresh_checker {build} {
-    write_db $build/5_5_eco3_check.odb
-    set handle [open $build/5_5_eco3_check.tcl w]
-    puts $handle "read_db $build/5_5_eco3_check.odb"
-    puts $handle "drt::check_drc -output_file $build/5_5_eco3_check.rpt"
-    puts $handle "puts \"ECO3 CHECKER DONE\""
-    close $handle
-    file delete -force $build/5_5_eco3_check.rpt
-    exec openroad -exit -no_init -no_splash -threads 8 $build/5_5_eco3_check.tcl >& $build/5_5_eco3_check.log
-    file delete $build/5_5_eco3_check.odb
-    set handle [open $build/5_5_eco3_check.log]
-    set log [read $handle]
-    close $handle
-    if {![string match "*ECO3 CHECKER DONE*" $log]} { error "the router's checker did not finish ($build/5_5_eco3_check.log)" }
-    # The checker may write no report when it finds nothing.
-    if {![file exists $build/5_5_eco3_check.rpt]} { close [open $build/5_5_eco3_check.rpt w] }
-    return $build/5_5_eco3_check.rpt
-}
-proc checker_nets {report} {
-    set handle [open $report]
-    set violations {}
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            set nets {}
-            foreach source [regexp -all -inline {net:\S+} $sources] { lappend nets [string range $source 4 end] }
-            lappend violations $nets
-        }
-    }
-    close $handle
-    return $violations
-}
-
 set free $dirty
 set route_args [list -output_drc $build/5_5_eco3_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
 for {set round 1} {1} {incr round} {

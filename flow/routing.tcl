@@ -260,3 +260,40 @@ proc set_wire_type {net type rects {drop_last 0}} {
     $encoder end
     if {[wire_signature $wire] ne $before} { error "net [$net getName]: its shapes changed when written as $type" }
 }
+
+# ROUTER'S CHECKER
+# Writes the block's database, runs the router's checker on it in a session of its own, and returns the report.
+# Run in the session that routed, the checker missed a short against a FIXED wire (runs/route-16).
+proc fresh_checker {build} {
+    write_db $build/5_5_eco3_check.odb
+    set handle [open $build/5_5_eco3_check.tcl w]
+    puts $handle "read_db $build/5_5_eco3_check.odb"
+    puts $handle "drt::check_drc -output_file $build/5_5_eco3_check.rpt"
+    puts $handle "puts \"ECO3 CHECKER DONE\""
+    close $handle
+    file delete -force $build/5_5_eco3_check.rpt
+    exec openroad -exit -no_init -no_splash -threads 8 $build/5_5_eco3_check.tcl >& $build/5_5_eco3_check.log
+    file delete $build/5_5_eco3_check.odb
+    set handle [open $build/5_5_eco3_check.log]
+    set log [read $handle]
+    close $handle
+    if {![string match "*ECO3 CHECKER DONE*" $log]} { error "the router's checker did not finish ($build/5_5_eco3_check.log)" }
+    # The checker may write no report when it finds nothing.
+    if {![file exists $build/5_5_eco3_check.rpt]} { close [open $build/5_5_eco3_check.rpt w] }
+    return $build/5_5_eco3_check.rpt
+}
+
+# One row a marker of the checker's report: the nets that it names.
+proc checker_nets {report} {
+    set handle [open $report]
+    set violations {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set nets {}
+            foreach source [regexp -all -inline {net:\S+} $sources] { lappend nets [string range $source 4 end] }
+            lappend violations $nets
+        }
+    }
+    close $handle
+    return $violations
+}

@@ -195,10 +195,11 @@ takes about 10 minutes. Other targets:
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grid`, `grt`, `route`, `eco`, `eco2`, `eco3`, `final`, `gds`, `views` | flow stages, each saved under `build/cta/` and redone when the content of its inputs changes |
 | `make eco` | repair on the extracted routed block and route it again (`5_3_eco.odb`) |
 | `make eco2` | on the extraction of that route, size drivers, buffer single-drive gates, shorten delay cells on near-failing paths and repair hold, then route the whole block again with the trunk rule on and route any net in pieces again (`5_4_eco2.odb`) |
-| `make eco3` | on the extraction of that route, buffer SRAM pins over their limits and size drivers for setup, then route again only the nets of the changed cells (`5_5_eco3.odb`), which `final` reads |
+| `make eco3` | on the extraction of that route, buffer SRAM pins over their limits and size drivers for setup, then route again only the nets of the changed cells with every other wire held FIXED, run the router's checker on the written database and route again where it marks a net of this stage (`5_5_eco3.odb`), which `final` reads |
 | `make check-floorplan`, `check-scan` | hold the placed block to the floorplan and scan targets, each with a `-fault` target |
 | `make scan-shift`, `grid-em`, `grid-rails`, `trunk-rule`, `clock-util`, `antenna-strict`, `reset-sim` | the own checks, each with a `-fault` target that must see it fail (`reset-sim` aside); `grid-rails` judges the grid on a solve whose cells' supply pins are their rails alone, and `antenna-strict` the final GDS on a stricter copy of the kit's antenna deck (about half an hour) |
 | `make macro-diodes-fault` | the fault case of the final stage's check that every SRAM pin has a diode beside it |
+| `make wire-type-fault`, `checker-fault` | the fault cases of the third ECO's checks: a held wire written back with a patch or a segment end wrong, and a short that the router's checker must report |
 | `make peak-power` | workload and peak-window power on the final netlist, which `grid-em` scales the grid currents by |
 | `make views-check` | read every hand-off view back (LEF and Liberty with a small top, GDS against LEF, pin order) |
 | `make own-checks` | every own check and its fault case |
