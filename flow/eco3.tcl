@@ -190,81 +190,96 @@ file delete $build/5_5_eco3_wires.def
 # nets in it free to move too, and the block is routed again, three times at most. The checker's markers on
 # clock nets of a non-default rule alone were in the block before and are left to sign-off, which holds those
 # nets to the LEF's spacing.
-set free $dirty
-set route_args [list -output_drc $build/5_5_eco3_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
-for {set round 1} {1} {incr round} {
-    set fixed {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        if {[dict exists $free [$net getName]]} continue
-        set net_rects [expr {[dict exists $rects [$net getName]] ? [dict get $rects [$net getName]] : {}}]
-        set_wire_type $net FIXED $net_rects
-        lappend fixed [list $net $net_rects]
-    }
-    puts "FLOW ECO3 round $round: wires of [llength $fixed] nets marked FIXED, [dict size $free] nets free"
+# The rounds run in a procedure of their own. At the top level of this script, nested in the rounds' loop, the
+# open-net loop below kept going after it found no open net, past its own limit of three passes (route-17's
+# first attempt).
+proc route_rounds {block build rects free route_args} {
+    set round 1
+    set done 0
+    while {!$done} {
+        set fixed {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            if {[dict exists $free [$net getName]]} continue
+            set net_rects [expr {[dict exists $rects [$net getName]] ? [dict get $rects [$net getName]] : {}}]
+            set_wire_type $net FIXED $net_rects
+            lappend fixed [list $net $net_rects]
+        }
+        puts "FLOW ECO3 round $round: wires of [llength $fixed] nets marked FIXED, [dict size $free] nets free"
 
-    detailed_route {*}$route_args
-    set rounds 0
-    while {[check_antennas -report_file $build/5_5_eco3_antennas.rpt] && $rounds < 3} {
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
         detailed_route {*}$route_args
-        incr rounds
-    }
-    for {set pass 1} {1} {incr pass} {
+        set repairs 0
+        while {$repairs < 3 && [check_antennas -report_file $build/5_5_eco3_antennas.rpt]} {
+            repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+            detailed_route {*}$route_args
+            incr repairs
+        }
+        set pass 1
         set open [open_nets $block]
-        puts "FLOW ECO3 route pass $pass: [llength $open] open nets[expr {[llength $open] ? ": [join [lrange [lmap net $open { $net getName }] 0 9]]" : ""}]"
-        if {![llength $open]} break
-        if {$pass == 3} { error "nets still open after three routes" }
-        foreach net $open {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "FLOW ECO3 route pass $pass: [llength $open] open nets"
+        while {[llength $open] > 0} {
+            if {$pass >= 3} { error "nets still open after three routes: [lrange [lmap net $open { $net getName }] 0 9]" }
+            foreach net $open {
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            detailed_route {*}$route_args
+            incr pass
+            set open [open_nets $block]
+            puts "FLOW ECO3 route pass $pass: [llength $open] open nets"
         }
-        detailed_route {*}$route_args
-    }
-    if {[file size $build/5_5_eco3_drc.rpt] > 0} { error "the ECO route left violations in $build/5_5_eco3_drc.rpt" }
+        if {[file size $build/5_5_eco3_drc.rpt] > 0} { error "the ECO route left violations in $build/5_5_eco3_drc.rpt" }
 
-    # A net held FIXED was routed again only if it was open, and then its new wire is ROUTED already.
-    set unfixed 0
-    foreach row $fixed {
-        lassign $row net net_rects
-        if {[$net getWire] eq "NULL"} continue
-        set decoder [odb::dbWireDecoder]
-        $decoder begin [$net getWire]
-        $decoder next
-        if {[$decoder getWireType] ne "FIXED"} continue
-        set_wire_type $net ROUTED $net_rects
-        incr unfixed
-    }
-    puts "FLOW ECO3 round $round: wires of $unfixed nets marked ROUTED again"
+        # A net held FIXED was routed again only if it was open, and then its new wire is ROUTED already.
+        set unfixed 0
+        foreach row $fixed {
+            lassign $row net net_rects
+            if {[$net getWire] eq "NULL"} continue
+            set decoder [odb::dbWireDecoder]
+            $decoder begin [$net getWire]
+            $decoder next
+            if {[$decoder getWireType] ne "FIXED"} continue
+            set_wire_type $net ROUTED $net_rects
+            incr unfixed
+        }
+        puts "FLOW ECO3 round $round: wires of $unfixed nets marked ROUTED again"
 
-    set report [fresh_checker $build]
-    set involved [dict create]
-    set ours 0
-    set others 0
-    foreach nets [checker_nets $report] {
-        set routed_here 0
-        foreach name $nets {
-            if {[dict exists $free $name]} { set routed_here 1 }
+        set involved [dict create]
+        set ours 0
+        set others 0
+        foreach nets [checker_nets [fresh_checker $build]] {
+            set routed_here 0
+            foreach name $nets {
+                if {[dict exists $free $name]} { set routed_here 1 }
+            }
+            if {$routed_here} {
+                incr ours
+                foreach name $nets {
+                    if {![dict exists $free $name]} { dict set involved $name 1 }
+                }
+            } else {
+                incr others
+            }
         }
-        if {!$routed_here} {
-            incr others
-            continue
-        }
-        incr ours
-        foreach name $nets {
-            if {![dict exists $free $name]} { dict set involved $name 1 }
+        puts "FLOW ECO3 round $round: router's checker, $ours markers on nets routed here, $others on other nets"
+        if {$ours == 0} {
+            set done 1
+        } else {
+            if {$round >= 3} { error "the router's checker still finds violations on nets routed here after three rounds" }
+            if {[dict size $involved] == 0} { error "the router's checker finds violations among nets routed here alone" }
+            foreach name [dict keys $involved] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { error "the router's checker names net $name, which the block does not hold" }
+                puts "FLOW ECO3 round $round: net $name set free"
+                dict set free $name $net
+            }
+            incr round
         }
     }
-    puts "FLOW ECO3 round $round: router's checker, $ours markers on nets routed here, $others on other nets"
-    if {$ours == 0} break
-    if {$round == 3} { error "the router's checker still finds violations on nets routed here after three rounds" }
-    if {[dict size $involved] == 0} { error "the router's checker finds violations among nets routed here alone" }
-    foreach name [dict keys $involved] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "the router's checker names net $name, which the block does not hold" }
-        puts "FLOW ECO3 round $round: net $name set free"
-        dict set free $name $net
-    }
+    puts "FLOW ECO3 antenna repair rounds in the last round: $repairs"
+    return $fixed
 }
+set fixed [route_rounds $block $build $rects $dirty \
+    [list -output_drc $build/5_5_eco3_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]]
 
 # The shapes of each net were compared when it was written; its patches are compared here, read from a new DEF.
 write_def $build/5_5_eco3_wires.def
@@ -273,7 +288,7 @@ file delete $build/5_5_eco3_wires.def
 if {[llength $changed]} { error "patches changed on [llength $changed] nets held FIXED: [lrange $changed 0 9]" }
 puts "FLOW ECO3: patches of the [llength $fixed] nets held FIXED unchanged"
 set violations [check_antennas -report_file $build/5_5_eco3_antennas.rpt]
-puts "FLOW ECO3 antenna repair rounds: $rounds, nets still in violation: $violations"
+puts "FLOW ECO3 antennas: nets still in violation: $violations"
 if {![design_is_routed]} {
     error "the design has unrouted nets after the third ECO"
 }
