@@ -283,17 +283,19 @@ proc fresh_checker {build} {
     return $build/5_5_eco3_check.rpt
 }
 
-# One row a marker of the checker's report: the nets that it names.
-proc checker_nets {report} {
+# One row a marker of the checker's report: the nets that it names and its box in microns.
+proc checker_markers {report} {
     set handle [open $report]
-    set violations {}
+    set markers {}
+    set nets {}
     while {[gets $handle line] >= 0} {
         if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
             set nets {}
             foreach source [regexp -all -inline {net:\S+} $sources] { lappend nets [string range $source 4 end] }
-            lappend violations $nets
+        } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend markers [list $nets [list $x1 $y1 $x2 $y2]]
         }
     }
     close $handle
-    return $violations
+    return $markers
 }

@@ -55,7 +55,8 @@ $encoder end
 puts "fault: net [$aggressor getName] gets a Metal2 segment over that of net [$victim getName] from ($x1, $y1) to ($x2, $y2)"
 
 set seen 0
-foreach nets [checker_nets [fresh_checker $out]] {
+foreach marker [checker_markers [fresh_checker $out]] {
+    set nets [lindex $marker 0]
     if {[$victim getName] in $nets && [$aggressor getName] in $nets} { set seen 1 }
 }
 if {!$seen} { error "FAULT NOT SEEN: the checker reports no violation between [$aggressor getName] and [$victim getName]" }
