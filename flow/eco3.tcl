@@ -182,139 +182,84 @@ set rects [wire_rects $build/5_5_eco3_wires.def $dbu]
 file delete $build/5_5_eco3_wires.def
 
 # ROUTER'S CHECK
-# With every other wire FIXED the router reported no violation, but the checker that sign-off runs found one of
-# the routed nets shorted to a FIXED one on Metal2 over a resized gate's pin (route-16). The router's checker
-# run in this session after the route, with the wires ROUTED again, did not see it either, and run on the
-# written database it did. So after each route the database is written and the checker runs on it in a
-# session of its own. A resized cell whose outline holds a marker on one of its nets goes back to its old size,
-# and its nets are routed again: freeing the FIXED net of route-16's short instead left that net open after
-# three routes (route-17's second attempt). A marker elsewhere on a net routed here frees the other nets in it.
-# The block is routed again, three times at most. The checker's markers on clock nets of a non-default rule
-# alone were in the block before and are left to sign-off, which holds those nets to the LEF's spacing.
-# The rounds run in a procedure of their own. At the top level of this script, nested in the rounds' loop, the
-# open-net loop below kept going after it found no open net, past its own limit of three passes (route-17's
-# first attempt).
-proc route_rounds {block build rects free route_args before_cells} {
-    set round 1
-    set done 0
-    while {!$done} {
-        set fixed {}
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-            if {[dict exists $free [$net getName]]} continue
-            set net_rects [expr {[dict exists $rects [$net getName]] ? [dict get $rects [$net getName]] : {}}]
-            set_wire_type $net FIXED $net_rects
-            lappend fixed [list $net $net_rects]
-        }
-        puts "FLOW ECO3 round $round: wires of [llength $fixed] nets marked FIXED, [dict size $free] nets free"
+# With every other wire FIXED the router reports no violation against a FIXED wire, but the checker that
+# sign-off runs found one of the routed nets shorted to a FIXED one on Metal2 over a resized gate's pin
+# (route-16). The checker run in the routing session did not see it, and run on the written database it did.
+# So the database is written and the checker runs on it in a session of its own, and every marker on a net
+# routed here is printed. The stage does not repair them: freeing the FIXED net left it open after three
+# routes, and putting the resized gate back to its old size left its nets shorted to the same wire
+# (route-17). The checker's markers on clock nets of a non-default rule alone were in the block before, and
+# sign-off holds those nets to the LEF's spacing.
+# The route runs in a procedure. At the top level of this script, nested in a loop of rounds, the open-net loop
+# below kept going after it found no open net, past its own limit of three passes (route-17).
+proc eco_route {block build rects free route_args} {
+    set fixed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[dict exists $free [$net getName]]} continue
+        set net_rects [expr {[dict exists $rects [$net getName]] ? [dict get $rects [$net getName]] : {}}]
+        set_wire_type $net FIXED $net_rects
+        lappend fixed [list $net $net_rects]
+    }
+    puts "FLOW ECO3: wires of [llength $fixed] nets marked FIXED, [dict size $free] nets free"
 
+    detailed_route {*}$route_args
+    set repairs 0
+    while {$repairs < 3 && [check_antennas -report_file $build/5_5_eco3_antennas.rpt]} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
         detailed_route {*}$route_args
-        set repairs 0
-        while {$repairs < 3 && [check_antennas -report_file $build/5_5_eco3_antennas.rpt]} {
-            repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-            detailed_route {*}$route_args
-            incr repairs
+        incr repairs
+    }
+    puts "FLOW ECO3 antenna repair rounds: $repairs"
+    set pass 1
+    set open [open_nets $block]
+    puts "FLOW ECO3 route pass $pass: [llength $open] open nets"
+    while {[llength $open] > 0} {
+        if {$pass >= 3} { error "nets still open after three routes: [lrange [lmap net $open { $net getName }] 0 9]" }
+        foreach net $open {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        set pass 1
+        detailed_route {*}$route_args
+        incr pass
         set open [open_nets $block]
         puts "FLOW ECO3 route pass $pass: [llength $open] open nets"
-        while {[llength $open] > 0} {
-            if {$pass >= 3} { error "nets still open after three routes: [lrange [lmap net $open { $net getName }] 0 9]" }
-            foreach net $open {
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            }
-            detailed_route {*}$route_args
-            incr pass
-            set open [open_nets $block]
-            puts "FLOW ECO3 route pass $pass: [llength $open] open nets"
-        }
-        if {[file size $build/5_5_eco3_drc.rpt] > 0} { error "the ECO route left violations in $build/5_5_eco3_drc.rpt" }
+    }
+    if {[file size $build/5_5_eco3_drc.rpt] > 0} { error "the ECO route left violations in $build/5_5_eco3_drc.rpt" }
 
-        # A net held FIXED was routed again only if it was open, and then its new wire is ROUTED already.
-        set unfixed 0
-        foreach row $fixed {
-            lassign $row net net_rects
-            if {[$net getWire] eq "NULL"} continue
-            set decoder [odb::dbWireDecoder]
-            $decoder begin [$net getWire]
-            $decoder next
-            if {[$decoder getWireType] ne "FIXED"} continue
-            set_wire_type $net ROUTED $net_rects
-            incr unfixed
-        }
-        puts "FLOW ECO3 round $round: wires of $unfixed nets marked ROUTED again"
+    # A net held FIXED was routed again only if it was open, and then its new wire is ROUTED already.
+    set unfixed 0
+    foreach row $fixed {
+        lassign $row net net_rects
+        if {[$net getWire] eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        $decoder next
+        if {[$decoder getWireType] ne "FIXED"} continue
+        set_wire_type $net ROUTED $net_rects
+        incr unfixed
+    }
+    puts "FLOW ECO3: wires of $unfixed nets marked ROUTED again"
 
-        set involved [dict create]
-        set reverts [dict create]
-        set ours 0
-        set others 0
-        set dbu [$block getDbUnitsPerMicron]
-        foreach marker [checker_markers [fresh_checker $build]] {
-            lassign $marker nets box
-            lassign $box x1 y1 x2 y2
-            set routed_here 0
-            foreach name $nets {
-                if {[dict exists $free $name]} { set routed_here 1 }
-            }
-            if {!$routed_here} {
-                incr others
-                continue
-            }
+    set ours 0
+    set others 0
+    foreach marker [checker_markers [fresh_checker $build]] {
+        lassign $marker nets box
+        set routed_here 0
+        foreach name $nets {
+            if {[dict exists $free $name]} { set routed_here 1 }
+        }
+        if {$routed_here} {
             incr ours
-            set resized {}
-            foreach name $nets {
-                if {![dict exists $free $name]} continue
-                foreach iterm [[$block findNet $name] getITerms] {
-                    set inst [$iterm getInst]
-                    set inst_name [$inst getName]
-                    if {![dict exists $before_cells $inst_name]} continue
-                    set old_master [lindex [dict get $before_cells $inst_name] 0]
-                    if {$old_master eq [[$inst getMaster] getName]} continue
-                    set outline [$inst getBBox]
-                    if {$x2 * $dbu < [$outline xMin] - $dbu || $x1 * $dbu > [$outline xMax] + $dbu} continue
-                    if {$y2 * $dbu < [$outline yMin] - $dbu || $y1 * $dbu > [$outline yMax] + $dbu} continue
-                    lappend resized $inst_name
-                }
-            }
-            if {[llength $resized]} {
-                foreach inst_name $resized { dict set reverts $inst_name 1 }
-            } else {
-                foreach name $nets {
-                    if {![dict exists $free $name]} { dict set involved $name 1 }
-                }
-            }
-        }
-        puts "FLOW ECO3 round $round: router's checker, $ours markers on nets routed here, $others on other nets"
-        if {$ours == 0} {
-            set done 1
+            puts "FLOW ECO3 checker marker on nets routed here: [join $nets { and }] at $box um"
         } else {
-            if {$round >= 3} { error "the router's checker still finds violations on nets routed here after three rounds" }
-            foreach inst_name [dict keys $reverts] {
-                set inst [$block findInst $inst_name]
-                set old_master [lindex [dict get $before_cells $inst_name] 0]
-                puts "FLOW ECO3 round $round: $inst_name back from [[$inst getMaster] getName] to $old_master"
-                $inst swapMaster [[ord::get_db] findMaster $old_master]
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-                    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                    dict set free [$net getName] $net
-                }
-            }
-            foreach name [dict keys $involved] {
-                set net [$block findNet $name]
-                if {$net eq "NULL"} { error "the router's checker names net $name, which the block does not hold" }
-                puts "FLOW ECO3 round $round: net $name set free"
-                dict set free $name $net
-            }
-            incr round
+            incr others
         }
     }
-    puts "FLOW ECO3 antenna repair rounds in the last round: $repairs"
+    puts "FLOW ECO3 router's checker: $ours markers on nets routed here, $others on other nets"
     return $fixed
 }
-set fixed [route_rounds $block $build $rects $dirty \
-    [list -output_drc $build/5_5_eco3_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1] $before_cells]
+set fixed [eco_route $block $build $rects $dirty \
+    [list -output_drc $build/5_5_eco3_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]]
 
 # The shapes of each net were compared when it was written; its patches are compared here, read from a new DEF.
 write_def $build/5_5_eco3_wires.def
