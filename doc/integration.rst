@@ -8,19 +8,19 @@ edge over the street between the macro columns. The block is 2,817.60 x 1,421.28
 
 The figures in these notes come from run route-15, a sign-off run of commit 20eb3cb, and from the views built
 on it (its record is in ``runs/``). Route-15 places an antenna diode beside every SRAM input and beside every
-gate that an SRAM output drives. It is not signed off, and no release carries it yet. The latest release, 1.3
-(run route-14), is signed off but breaks the kit's antenna rule on two SRAM BIST address nets once the SRAMs'
-own layout is counted. Route-15's sign-off ended ``SIGNOFF FAIL`` on two misses at the slow corner, which stand
-in ``signoff/pending``:
+gate that an SRAM output drives. The latest release, 1.3 (run route-14), is signed off but breaks the kit's
+antenna rule on two SRAM BIST address nets once the SRAMs' own layout is counted, and no release carries the
+diodes yet.
 
-- setup -0.012 ns in mode ``func``, at one endpoint inside the block (``u_mbist.compare_data_q`` to
-  ``u_mbist.fail_mask_q[8]``)
-- slew 0.672 ns against 0.595 ns at one SRAM data input (``u_bank4`` ``A_DIN[60]``), in both modes
-
-Every other check of sign-off passes, hold by +0.094 ns at the fast corner, and the port paths meet their
-budgets. Of the project's own checks, every one passes on route-15 but ``clock-util``, which fails on a
-utilization of 53.28% against its bar of 53%, although every SRAM clock lead lies inside its window. Every
-fault case passes.
+Run route-16 adds a third ECO to route-15's layout. It buffers one SRAM input, resizes eight gates and routes
+the 28 nets of the changed cells again, and leaves every other wire of route-15 as it was. Its sign-off meets
+setup (+0.225 ns at slow), hold (+0.094 ns at fast) and every electrical limit, where route-15 missed setup by
+0.012 ns in mode ``func`` at ``u_mbist.fail_mask_q[8]`` and the slew limit at ``u_bank4`` ``A_DIN[60]``. It fails
+on one Metal2 short between two nets inside the block (``routing`` and ``lvs``), which stands in
+``signoff/pending``, so neither run is signed off. The tables below are route-15's and were not rebuilt from
+route-16's views, but ``make views-check`` passed on route-16's views with the same port slacks as the table of
+port budgets below. Of the project's own checks, ``clock-util`` fails on route-15 on a utilization
+of 53.28% against its bar of 53%, although every SRAM clock lead lies inside its window.
 
 Hand-off views
 --------------

@@ -343,6 +343,7 @@ net the patches it had. ``make wire-type-fault`` writes one net of the final dat
 patch too many, a patch moved by 10 nm and a segment end lost, and each of the four is caught. Written as FIXED
 and back as ROUTED, all 74,439 nets of route-15's second-ECO database gave a DEF equal byte for byte to the
 first (``runs/route-16``). The stage then runs the router's checker on its written database in a session of
-its own, since in the routing session it missed a short against a held wire (``runs/route-16``), and routes
-again with the nets of any marker on its own nets free to move. ``make checker-fault`` lays a Metal2 segment of
-one net over that of another in the final database, and the checker reports the short between the two.
+its own, since in the routing session it missed a short against a held wire (``runs/route-16``), and prints
+every marker on the nets that it routed. It repairs none of them (``runs/route-17``), and sign-off's ``routing``
+and ``lvs`` checks judge them. ``make checker-fault`` lays a Metal2 segment of one net over that of another in
+the final database, and the checker reports the short between the two.

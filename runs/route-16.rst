@@ -9,8 +9,8 @@ the extraction of that route and routes again only the nets of the cells that it
 Route-16 is ``make signoff RECORD=--record`` of commit e77d526 (7666804 with ``signoff/pending`` emptied) on
 route-15's build folder. Synthesis ran again, since ``flow/Makefile.flow`` is one of its inputs, and wrote the
 same netlist byte for byte, so every stage up to the second ECO kept route-15's results and the run began at
-the new stage, from 10:30 to 11:15 UTC for the sign-off command. The run was stopped in its own checks once
-sign-off had failed.
+the new stage, from 10:30 to 11:15 UTC for the sign-off command. We stopped the run in its own checks once
+sign-off had failed, and ran ``make own-checks`` on its results later, after route-17 (below).
 
 Trials on route-15's database
 -----------------------------
@@ -63,14 +63,37 @@ resized ``u_mbist.cell_167``, runs into the FIXED Metal2 wire of ``bank_rdata[15
 gate's new pin. The router counted no violation, since it does not count one against a FIXED wire; the
 router's checker, ``drt::check_drc``, run on the final database finds the short, with five Metal Spacing
 markers on clock nets of a non-default rule that sign-off does not count (it holds such nets to the LEF's
-spacing) and that were in the block before.
+spacing) and that were in the block before. The short stands in ``signoff/pending`` under ``routing`` and
+``lvs``, and ``signoff run --only routing,lvs`` on route-16's results then reports both as open.
 
-Fix
----
+Own checks
+----------
 
-A first version of the fix ran the router's checker in the stage's own session after the route, with the
-wires ROUTED again: in a trial on route-15's database it found no marker on the nets that the stage routed
-(and the five clock-net markers), although the same database, written and read in a new session, shows the
-short. The stage now writes its database after each route and runs the checker on it in a session of its own
-(about a minute). A marker that involves a net routed by the stage frees the other nets in it, and the block is
-routed again with those nets free to move, three rounds at most (commit 88d0962, ``runs/route-17``).
+``make own-checks`` on route-16's results (13:25 to 14:26 UTC), with ``make views-check`` beside it:
+
+.. code-block:: none
+
+    PASS check-floorplan      PASS check-floorplan-fault
+    PASS check-scan           PASS check-scan-fault
+    PASS reset-sim            PASS peak-power-fault
+    PASS scan-shift           PASS scan-shift-fault
+    PASS grid-em              PASS grid-em-fault
+    PASS grid-rails           PASS grid-rails-fault
+    PASS trunk-rule           PASS trunk-rule-fault
+    FAIL clock-util           PASS clock-util-fault
+    PASS antenna-strict       PASS antenna-strict-fault
+                              PASS macro-diodes-fault
+                              PASS wire-type-fault
+                              PASS checker-fault
+    VIEWS PASS slow, typ, fast; GDS PASS; PINS PASS 184 west pins in the neighbour's order, 28 north pins
+
+``clock-util`` fails on utilization alone, 53.28% against 53%, as in route-15. The SRAM clock leads (0.008 to
+0.581 ns at slow), the trunk rule (0 of 468 trunk nets off it), the grid figures (``runs/route-16-grid.txt``,
+``runs/route-16-grid-rails.txt``) and the port slacks of ``make views-check`` equal route-15's. The strict antenna deck found nothing on route-16's
+GDS (0 items in 31 rules, 1,716 s on 4 threads).
+
+Repair
+------
+
+Route-17 tried two repairs of the short inside the stage, and neither completed (``runs/route-17``). The flow
+keeps this run's single route and prints the router checker's markers on the stage's nets.

@@ -39,6 +39,8 @@ route-12 global rt. 53,093  -0.203  not read  not read   0        not run  not r
 route-13 sign-off   53,093  +0.279  0         +0.092     0        0        2,051,352    :doc:`route-13`
 route-14 sign-off   53,148  +0.260  0         +0.090     0        0        2,060,927    :doc:`route-14`
 route-15 sign-off   53,148  -0.012  -0.012    +0.094     0        0        2,084,569    :doc:`route-15`
+route-16 sign-off   53,148  +0.225  0         +0.094     0        0        2,084,683    :doc:`route-16`
+route-17 ECO        53,148  unread  not read  not read   not run  not run  not read     :doc:`route-17`
 ======== ========== ======= ======= ========= ========== ======== ======== ============ ===================
 
 Cells are synthesized cells before scan and repair. grt-1 was stopped after 66 minutes with its overflow not cleared. Area is the placed area of cells and macros, against a core of
@@ -59,7 +61,7 @@ and is release 1.2 (``runs/release-1.2``). route-14 lays out the ingress repair 
 the chained rebuffer cells kept at global route and in the ECO, after OpenROAD crashed in their removal at
 global route as in route-12. It passes sign-off and every own check and is release 1.3 (``runs/release-1.3``). route-15 places an antenna diode beside
 every SRAM input and every gate that an SRAM output drives, and its GDS passes the strict antenna deck, but it
-misses setup by 0.012 ns at one endpoint, the slew limit at one SRAM input, and the utilization bar. The clock-tree trials of runs/cts-2 and the
+misses setup by 0.012 ns at one endpoint, the slew limit at one SRAM input, and the utilization bar. route-16 adds the third ECO on the final route, which meets setup and the SRAM slew but leaves one Metal2 short that its router did not count. route-17 made three attempts at repairing that short inside the stage, none of which completed the stage, and the flow keeps route-16's single route. The clock-tree trials of runs/cts-2 and the
 estimate study of runs/corr-1 are not flow runs and have no row, nor have the studies of route-7's database in
 runs/eco-3 (the sizing ECO), runs/grid-2 (the solver's pin model) and runs/trunk-1 (the router's taper box), nor the trials of the sizing
 ECO's full route on route-8's database in runs/eco-4.
@@ -96,6 +98,8 @@ ECO's full route on route-8's database in runs/eco-4.
    route-14
    release-1.3
    route-15
+   route-16
+   route-17
    release-1.1
    eco-3
    grid-2
